@@ -10,7 +10,10 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # layout: one OpenROAD script a stage
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# The layout tool repeats a run exactly only at one thread count, so every
+# stage runs with the same count, whatever THREADS the rest of the build uses.
+LAYOUT_THREADS := 8
+LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # $(call layout,SCRIPT,LOG[,VARIABLES]): runs a layout script, shows the log's end if it fails
