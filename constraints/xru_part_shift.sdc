@@ -35,7 +35,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # other ports
 # The functional budgets keep every other port timed while the chains shift.
 set_input_delay {*}$outside -max 700 [get_ports xchg_in*]
-set_input_delay {*}$outside -min 0 [get_ports xchg_in*]
+# Every broadcast bit leaves a top register and passes at least one buffer
+# before any partition pin, about 45 ps at FF, so 40 ps is kept as the
+# minimum. With 0 ps, hold repair put three buffers (about 110 ps at SS) on
+# every input and the top's longest path to partitions 0 and 4 missed setup.
+set_input_delay {*}$outside -min 40 [get_ports xchg_in*]
 set_output_delay {*}$outside -max 800 [get_ports xchg_out*]
 set_output_delay {*}$outside -min 0 [get_ports xchg_out*]
 set_input_delay {*}$outside -max 600 [get_ports {ctl_* cfg_* core_rst_n}]
@@ -45,7 +49,12 @@ set_output_delay {*}$outside -min 0 [get_ports err_*]
 set tile_inputs [get_ports -filter "direction == input" tile_*]
 set tile_outputs [get_ports -filter "direction == output" tile_*]
 set_input_delay {*}$outside -max 425 $tile_inputs
-set_input_delay {*}$outside -min 0 $tile_inputs
+# Flat timing at FF found the top's tree reaching some partitions up to 12 ps
+# later against the top's own registers than their timing views show, and
+# repair, which times both corners together, takes a reference register that
+# reads tile input hold about 15 ps better at FF than sign-off does. The
+# partition itself therefore holds tile inputs 35 ps past its mean arrival.
+set_input_delay {*}$outside -min -35 $tile_inputs
 set_output_delay {*}$outside -max 425 $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
 set ret_outputs [get_ports -filter "direction == output" ret_*]

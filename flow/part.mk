@@ -33,7 +33,7 @@ part-check-floorplan: $(P)/check/passed
 
 # synthesis
 PART_SYNTH_ENV = SYNTH_TOP=$(PART) SYNTH_OUT=$(P)/synth SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) \
-    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(THREADS)
+    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(LAYOUT_THREADS)
 
 $(P)/synth/inputs.sha: FORCE
 	$(call stamp,$@,$(PART_RTL) $(PART_SDC) tools/synth.tcl,$(PART_SYNTH_ENV) $(SYNTH_VERSION))
@@ -103,7 +103,7 @@ $(P)/cts/cts.odb: $(P)/cts/inputs.sha
 
 # global route and repair on its estimates
 $(P)/global_route/inputs.sha: $(P)/cts/cts.odb FORCE
-	$(call stamp,$@,$(P)/cts/cts.odb flow/part_global_route.tcl flow/part_settings.tcl,$(LAYOUT_VERSION) $(DONT_USE_CELLS))
+	$(call stamp,$@,$(P)/cts/cts.odb $(P)/synth/synth.sdc flow/part_global_route.tcl flow/part_settings.tcl,$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(P)/global_route/global_route.odb: $(P)/global_route/inputs.sha
 	$(call layout,flow/part_global_route.tcl,$(P)/global_route/global_route.log)

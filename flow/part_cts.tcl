@@ -61,17 +61,13 @@ set ::clock_tree_built 1
 read_sdc $build/synth/synth.sdc
 set_propagated_clock [all_clocks]
 
-# input hold repaired past the budget
-set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] { get_full_name $port }] core_clk]
-set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$input_hold_allowance}] [get_ports $data_inputs]
-
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
 # timing repair
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

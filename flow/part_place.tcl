@@ -119,7 +119,7 @@ while {$swept} {
 
 # electrical repair and legal places
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement
 

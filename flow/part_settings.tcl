@@ -91,15 +91,15 @@ set clock_sink_slew 60
 set clock_useful_skew 20
 
 # timing repair
+# Routed slews came out up to 1% over the 320 ps limit on the scan enable's
+# leaves, so electrical repair aims 10% under it.
+set slew_margin 10
 # Setup keeps a margin for the detailed routes. Hold keeps one because flat
-# timing at the top reads hold inside a block a few ps worse than here.
+# timing at the top reads hold inside a block a few ps worse than here, and
+# sign-off at FF alone chose a port reference register that left input hold
+# 2.7 ps worse than this two-corner session.
 set setup_margin 15
 set hold_margin 10
-# Repair times both corners in one session, where the port budgets share one
-# reference register. Sign-off times each corner alone, and at FF it took a
-# reference that left input hold 2.7 ps worse, so input ports are repaired
-# against a minimum delay this much under the budget.
-set input_hold_allowance 5
 
 # routing
 set signal_layers M2-M6
