@@ -5,10 +5,17 @@ module scan_dut (
   output logic [15:0] scan_out
 );
 
-  // Shift mode runs every clock port from one shift clock. Functional inputs
-  // are held at 0 and the resets inactive.
+  // Shift mode runs every clock port from one shift clock. Integration may
+  // skew the clock ports by up to 100 ps, so core_clk comes that much after
+  // axi_clk and tck, and a chain passing from axi_clk to core_clk without its
+  // lock-up latch loses a bit. Functional inputs are held at 0 and the resets
+  // inactive.
+  logic core_clock;
+
+  assign #0.1 core_clock = clock;
+
   xru_top u_top (
-    .core_clk              (clock),
+    .core_clk              (core_clock),
     .core_rst_n            (1'b1),
     .tile_tx_data          (1024'b0),
     .tile_tx_valid         (16'b0),

@@ -11,6 +11,7 @@ set target_top_layer M7
 set target_supply_layer M9
 set target_pin_channel 8.0
 set target_bump_pitch 50.0
+set target_chains 16
 set lane_count 16
 set lanes_per_partition 2
 
@@ -28,6 +29,8 @@ if {$signal_top ne $target_top_layer || $top_layer ne $target_top_layer} {
     fail "settings: channel $channel um, SRAM pin channel $sram_pin_channel um, row halo $row_halo_x um"
 } elseif {$bump_pitch != $target_bump_pitch} {
     fail "settings: bump pitch $bump_pitch um, target $target_bump_pitch um"
+} elseif {$scan_chains != $target_chains} {
+    fail "settings: $scan_chains scan chains, target $target_chains"
 } else {
     pass "settings: signals to $target_top_layer, supply to $target_supply_layer, channels of $channel um"
 }
@@ -332,6 +335,102 @@ if {[llength $wrong]} {
     fail "supply: [join [lrange $wrong 0 4] {; }]"
 } else {
     pass "supply: VDD and VSS on $target_supply_layer, [llength $sources] bump feed points on their straps"
+}
+
+# scan
+# Every flop but the TDR's is a scan flop on exactly one of the 16 chains.
+# Chain i runs from scan_in[i] to partition 0's scan_in[i] pin, and a lock-up
+# latch on the launching flop's clock stands wherever the chain changes clock
+# and before a join that does not come from core_clk.
+set scan_flops {}
+set plain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        dict set scan_flops [$inst getName] 0
+    } elseif {[regexp {^(DFF|SDFL|DHL)} $master] && ![string match u_tdr.* [$inst getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+if {[llength $plain]} { fail "scan: [llength $plain] flops outside the TDR without scan, such as [lrange $plain 0 4]" }
+
+# The loads of a net through buffers and inverters: scan flops on PIN,
+# lock-up latches and partition 0's scan inputs.
+proc scan_loads {net pin} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set mterm [[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            } elseif {[string match SDFH* $master] && $mterm eq $pin} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $mterm eq "D"} {
+                lappend found [list latch $inst]
+            } elseif {[$inst getName] eq "u_part0" && [string match scan_in* $mterm]} {
+                lappend found [list join $mterm]
+            }
+        }
+    }
+    return $found
+}
+
+set lengths {}
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    if {$start eq "NULL" || [$start getNet] eq "NULL"} { fail "scan: scan_in\[$chain\] is open"; continue }
+    set net [$start getNet]
+    set length 0
+    set clock ""
+    set held ""
+    set ended ""
+    while {$ended eq ""} {
+        set loads [scan_loads $net SI]
+        if {[llength $loads] != 1} { set ended "a fork into [llength $loads] loads"; break }
+        lassign [lindex $loads 0] kind target
+        if {$kind eq "latch"} {
+            set held [register_clock [$target findITerm CLK]]
+            if {$held ne $clock} { set ended "a lock-up latch on $held after a $clock flop"; break }
+            incr latches
+            set net [[$target findITerm Q] getNet]
+        } elseif {$kind eq "flop"} {
+            set name [$target getName]
+            if {[dict get $scan_flops $name]} { set ended "a loop at $name"; break }
+            dict set scan_flops $name 1
+            set next [register_clock [$target findITerm CLK]]
+            if {$clock ne "" && $next ne $clock && $held ne $clock} { set ended "a change from $clock to $next at $name without a lock-up latch"; break }
+            set clock $next
+            set held ""
+            incr length
+            set net [[$target findITerm QN] getNet]
+            if {$net eq "NULL"} { set ended "an open QN at $name" }
+        } else {
+            if {$clock ne $clock_port && $held ne $clock} { set ended "a join from $clock without a lock-up latch"; break }
+            set ended $target
+        }
+    }
+    if {$ended ne "scan_in\[$chain\]"} { fail "scan: chain $chain ends in $ended after $length flops" }
+    lappend lengths $length
+}
+set enabled [llength [scan_loads [[$block findBTerm scan_en] getNet] SE]]
+if {$enabled != [dict size $scan_flops]} { fail "scan: scan_en reaches $enabled of [dict size $scan_flops] scan flops" }
+set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
+if {$unchained} { fail "scan: $unchained scan flops on no chain" }
+if {[llength $lengths] == $scan_chains} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest > 1.25 * $shortest} { fail "scan: chains of $shortest to $longest flops" }
+    if {!$unchained && ![llength $plain]} {
+        pass "scan: [dict size $scan_flops] SDFH flops on $scan_chains chains of $shortest to $longest, $latches lock-up latches"
+    }
 }
 
 if {[llength $failures]} {

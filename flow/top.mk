@@ -22,13 +22,14 @@ TOP_SHIFT_SDC := constraints/xru_top_shift.sdc
 TOP_BIST_SDC := constraints/xru_top_bist.sdc
 TOP_SETTINGS := flow/top_settings.tcl
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-tap top-place top-picture top-congestion top-early top-check-floorplan \
+.PHONY: top-synth top-floorplan top-pins top-pdn top-tap top-scan top-place top-picture top-congestion top-early top-check-floorplan \
     top-cts top-global-route top-route top-final top-gds top-route-picture top-signoff top-clean
 top-synth: $(T)/synth/netlist.v
 top-floorplan: $(T)/floorplan/floorplan.odb
 top-pins: $(T)/pins/pins.odb
 top-pdn: $(T)/pdn/pdn.odb
 top-tap: $(T)/tap/tap.odb
+top-scan: $(T)/scan/scan.odb
 top-place: $(T)/place/report/figures.txt
 top-picture: $(T)/place/place.png
 top-congestion: $(T)/congestion/spine.txt
@@ -45,7 +46,7 @@ top-route-picture: $(T)/$(TOP)_routed.png
 TOP_SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(T)/synth SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
     SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIB) $(PART_LIB_SLOW)" \
     SYNTH_LEFS="$(KIT_LEFS) $(SRAM_LEF) $(PART_LEF)" SYNTH_BLACKBOXES=xru_part \
-    SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(THREADS)
+    SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(LAYOUT_THREADS)
 
 $(T)/synth/inputs.sha: $(PART_LIB_SLOW) $(PART_LEF) FORCE
 	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(PART_LIB_SLOW) $(PART_LEF) tools/synth.tcl,$(TOP_SYNTH_ENV) $(SYNTH_VERSION))
@@ -84,9 +85,17 @@ $(T)/tap/inputs.sha: $(T)/pdn/pdn.odb FORCE
 $(T)/tap/tap.odb: $(T)/tap/inputs.sha
 	$(call layout,flow/top_tap.tcl,$(T)/tap/tap.log)
 
-# global placement
-$(T)/place/inputs.sha: $(T)/tap/tap.odb FORCE
-	$(call stamp,$@,$(T)/tap/tap.odb $(T)/synth/synth.sdc flow/top_place.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
+# scan flop swap
+$(T)/scan/inputs.sha: $(T)/tap/tap.odb FORCE
+	$(call stamp,$@,$(T)/tap/tap.odb flow/top_scan.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+
+$(T)/scan/scan.odb: $(T)/scan/inputs.sha
+	$(call layout,flow/top_scan.tcl,$(T)/scan/scan.log)
+	@grep "^scan:" $(T)/scan/scan.log
+
+# global placement and scan stitching
+$(T)/place/inputs.sha: $(T)/scan/scan.odb FORCE
+	$(call stamp,$@,$(T)/scan/scan.odb $(T)/synth/synth.sdc flow/top_place.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(T)/place/place.odb: $(T)/place/inputs.sha
 	$(call layout,flow/top_place.tcl,$(T)/place/place.log)
@@ -142,7 +151,7 @@ $(T)/cts/cts.odb: $(T)/cts/inputs.sha
 
 # global route and repair on its estimates
 $(T)/global_route/inputs.sha: $(T)/cts/cts.odb FORCE
-	$(call stamp,$@,$(T)/cts/cts.odb flow/top_global_route.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
+	$(call stamp,$@,$(T)/cts/cts.odb $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_global_route.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(T)/global_route/global_route.odb: $(T)/global_route/inputs.sha
 	$(call layout,flow/top_global_route.tcl,$(T)/global_route/global_route.log)

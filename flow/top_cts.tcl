@@ -117,6 +117,35 @@ foreach inst [$block getInsts] {
     }
     puts [format "cts: %s %.1f ps ahead, %d delay buffers" [$inst getName] $gap $count]
 }
+# AXI clock root
+# The axi_clk tree clocks only the register file at the west end and comes
+# out about 100 ps shorter than core_clk's. Every AXI write into the core side
+# is a half-period path, and hold repair put that 100 ps onto it. Delay
+# buffers at the axi_clk root bring its mean arrival to core_clk's at SS.
+estimate_parasitics -placement
+set axi_gap [expr {[mean_clock_arrival core_clk SS] - [mean_clock_arrival axi_clk SS]}]
+set count [expr {int(floor($axi_gap / $clock_delay_step + 0.5))}]
+set port_net [[$block findBTerm axi_clk] getNet]
+set loads [lmap iterm [$port_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+lassign [[lindex $loads 0] getAvgXY] found x y
+set source $port_net
+for {set step 0} {$step < $count} {incr step} {
+    set name axi_clk_delay$step
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block ${name}_output]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x + ($step + 1) * round(2 * $dbu)}] $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $source
+}
+puts [format "cts: axi_clk %.1f ps ahead of core_clk, %d delay buffers" $axi_gap $count]
+
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
@@ -124,15 +153,18 @@ report_worst_slack -min
 clock_spread $out/clock_before_repair.txt
 
 # timing repair
-# Case analysis holds the scan controls in mission mode, and repair leaves
-# such nets alone, but they switch in the shift mode. They are freed while
-# repair builds their trees.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+# The scan controls are free for electrical repair, and again for hold
+# repair, so the chains' own hold in the shift mode is repaired as well.
+free_scan_controls
+repair_design -slew_margin $slew_margin
 read_sdc $build/synth/synth.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+free_scan_controls
 repair_timing -hold -hold_margin $hold_margin
+read_sdc $build/synth/synth.sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 

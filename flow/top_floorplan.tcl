@@ -45,12 +45,11 @@ set sram_height [um [$sram getHeight]]
 
 # outline
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
-set die_width [expr {$west_end + $columns * $part_width + ($columns - 1) * $channel + $east_end}]
-set die_height [expr {2 * ($edge_strip + $part_height) + $spine}]
-set core_width [snap_up [expr {$die_width - 2 * $core_margin}] $site_width]
-set core_height [snap_up [expr {$die_height - 2 * $core_margin}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+set die_width [snap_up [expr {$west_end + $columns * $part_width + ($columns - 1) * $channel + $east_end}] $bump_pitch]
+set die_height [snap_up [expr {2 * ($edge_strip + $part_height) + $spine}] $bump_pitch]
+set core_width [snap_down [expr {$die_width - 2 * $core_margin}] $site_width]
+set core_height [snap_down [expr {$die_height - 2 * $core_margin}] $row_height]
 set spine_bottom [expr {$edge_strip + $part_height}]
 set spine_top [expr {$die_height - $edge_strip - $part_height}]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um" \

@@ -29,7 +29,10 @@ report_worst_slack -min
 # routes buffered most long nets anew at short spacing, and timing was worse
 # after it, so only timing is repaired here.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+free_scan_controls global_routing
 repair_timing -hold -hold_margin $hold_margin
+read_sdc $build/synth/synth.sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 

@@ -24,7 +24,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Every M8 and M9 pair is centred on a bump row or column, or midway
 # between two, with VDD on the west or south side of the pair.
-set pair_centre [expr {$m9_strap_width + $pair_spacing / 2}]
+# The offset places the first strap's centre.
+set pair_centre [expr {($m9_strap_width + $pair_spacing) / 2}]
 proc pair_offset {origin pitch} {
     set offset [expr {$::bump_origin - $::pair_centre - $origin}]
     expr {$offset - floor($offset / $pitch) * $pitch}
@@ -63,17 +64,51 @@ add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 
 # bumps
+# Each bump's pad feeds the M9 straps of its own net that lie under it, at
+# points 3 um apart along each strap. The points are written as sign-off's
+# supply sources, which signoff/xru_top.toml lists.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne $top_supply_layer} continue
+            dict lappend straps [$net getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+}
 set bumps [open $build/pdn/bumps.tsv w]
 puts $bumps "net\tx_um\ty_um"
+set sources [dict create VDD {} VSS {}]
+set half [expr {$bump_pad / 2}]
 for {set i 0} {$bump_origin + $i * $bump_pitch <= $die_width - $bump_margin} {incr i} {
     for {set j 0} {$bump_origin + $j * $bump_pitch <= $die_height - $bump_margin} {incr j} {
         set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-        puts $bumps [format "%s\t%.3f\t%.3f" $net [expr {$bump_origin + $i * $bump_pitch}] [expr {$bump_origin + $j * $bump_pitch}]]
+        set x [expr {$bump_origin + $i * $bump_pitch}]
+        set y [expr {$bump_origin + $j * $bump_pitch}]
+        puts $bumps [format "%s\t%.3f\t%.3f" $net $x $y]
+        foreach centre [lsort -real -unique [dict get $straps $net]] {
+            if {abs($centre - $x) > $half} continue
+            for {set step -2} {$step <= 2} {incr step} {
+                dict lappend sources $net [format {["%s", %.3f, %.3f]} $top_supply_layer $centre [expr {$y + 3 * $step}]]
+            }
+        }
     }
 }
 close $bumps
+set channel [open $build/pdn/sources.toml w]
+dict for {net points} $sources {
+    puts $channel "sources.$net = \["
+    foreach {a b c} $points {
+        puts $channel "    [join [lsearch -all -inline -not [list $a $b $c] {}] {, }],"
+    }
+    puts $channel "\]"
+}
+close $channel
+puts "pdn: [dict size $sources] supplies, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
 
 write_db $build/pdn/pdn.odb

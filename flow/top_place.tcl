@@ -3,7 +3,7 @@
 source [file dirname [info script]]/top_settings.tcl
 
 read_views
-read_db $build/tap/tap.odb
+read_db $build/scan/scan.odb
 read_sdc $build/synth/synth.sdc
 wire_estimates
 set_dont_use $dont_use
@@ -61,7 +61,7 @@ foreach port [get_ports xchg_*] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     foreach inst [port_cells $net 2] { dict set ports [$inst getName] $inst }
 }
-fence east_end [list [expr {$die_width - $east_end}] 0 $die_width $die_height] [dict values $ports]
+fence east_end [list [east_end_x] 0 $die_width $die_height] [dict values $ports]
 
 # test data register
 # The TDR stands at the west end beside the TAP pins. Its paths have 20 ns,
@@ -139,8 +139,10 @@ puts "place: $split long nets of high fanout split by column"
 # the chains fell to M2 at three times the resistance. Each bit instead runs
 # as one trunk from the east end, in the band of the spine above or below the
 # SRAM pairs (the one nearer its register), where M2 to M6 are all free.
-# Trunk buffers stand at the east fence, at each partition column and midway
-# between, about 70 um apart. At a column the buffer drives the next one west
+# The first trunk buffer stands on the east fence level with its bit's
+# register, so that the fence's edge is not crossed at one spot by a band's
+# 576 trunks, and the others at each partition column and midway between,
+# about 70 um apart. At a column the buffer drives the next one west
 # and two drop buffers beside it, one for each row's partition pin. Repair
 # would split the trunks again, so the buffers and their nets are kept from
 # it, and the placer's moves of them are undone after it.
@@ -154,7 +156,7 @@ foreach inst [$block getInsts] {
     set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
 }
 set bands [list [expr {round(($bottom + $sram_bottom) / 2 * $dbu)}] [expr {round(($sram_top + $top) / 2 * $dbu)}]]
-set east_x [expr {round(($die_width - $east_end) * $dbu)}]
+set east_x [expr {round([east_end_x] * $dbu)}]
 set drop_offset [expr {round($drop_offset * $dbu)}]
 proc trunk_buffer {master name source x y} {
     set buffer [odb::dbInst_create $::block $master $name]
@@ -185,7 +187,7 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} { set driver_y [lindex [$iterm getAvgXY] 2] }
     }
     set trunk_y [lindex $bands [expr {$driver_y > $middle * $dbu}]]
-    set source [trunk_buffer $trunk_master ${stem}_trunk_east $net $east_x $trunk_y]
+    set source [trunk_buffer $trunk_master ${stem}_trunk_east $net $east_x [expr {round($driver_y)}]]
     set last_x $east_x
     foreach column [lsort -integer -decreasing [dict keys $taps]] {
         set pins [dict get $taps $column]
@@ -215,12 +217,125 @@ place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
 global_placement -timing_driven -routability_driven -density $place_density
 dict for {name spot} $spots { [$block findInst $name] setLocation {*}$spot }
 
+# scan chains
+# The timer checks every SI path in mission mode too, since the scan flop's
+# Liberty has no condition on SE, so a chain may not cross the unit in one
+# hop. Each chain starts at its scan_in pin and ends at partition 0's pins,
+# both at the west end. The core_clk registers of the spine are cut by height
+# into 32 strips and those of the east end into 16 slices. Chain i runs east
+# along strip 2i, snakes through east slice i along the fence, and comes back
+# west along strip 2i + 1. The last chain ends with the axi_clk registers of
+# the register file, at the west end. A lock-up latch on the launching
+# register's clock net closes a run wherever the chain passes to another
+# clock, including the join into partition 0, so the next register may be
+# clocked up to half a shift period late.
+set east_edge [expr {round([east_end_x] * $dbu)}]
+set groups [dict create east {} spine {} axi {}]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [register_clock [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    if {$clock eq "axi_clk"} {
+        set group axi
+    } elseif {$clock ne "core_clk"} {
+        error "scan: [$inst getName] is clocked by '$clock'"
+    } elseif {$x >= $east_edge} {
+        set group east
+    } else {
+        set group spine
+    }
+    dict lappend groups $group [list $x $y $inst $clock]
+}
+dict for {group flops} $groups { puts "scan: [llength $flops] flops in the $group group" }
+proc slices {flops count} {
+    set flops [lsort -integer -index 1 $flops]
+    set size [expr {int(ceil([llength $flops] / double($count)))}]
+    set found {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend found [lrange $flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    }
+    return $found
+}
+proc snake {run} {
+    set half [expr {[llength $run] / 2}]
+    set lower [lsort -integer -index 0 [lrange $run 0 [expr {$half - 1}]]]
+    set upper [lsort -decreasing -integer -index 0 [lrange $run $half end]]
+    concat $lower $upper
+}
+set east_slices [slices [dict get $groups east] $scan_chains]
+set spine_strips [slices [dict get $groups spine] [expr {2 * $scan_chains}]]
+set segments {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set out [lsort -integer -index 0 [lindex $spine_strips [expr {2 * $chain}]]]
+    set back [lsort -decreasing -integer -index 0 [lindex $spine_strips [expr {2 * $chain + 1}]]]
+    set segment [concat $out [snake [lindex $east_slices $chain]] $back]
+    if {$chain == $scan_chains - 1} {
+        lappend segment {*}[lsort -decreasing -integer -index 0 [dict get $groups axi]]
+    }
+    lappend segments $segment
+}
+set lockup [[ord::get_db] findMaster $lockup_master]
+
+proc lockup_after {flop name} {
+    set latch [odb::dbInst_create $::block $::lockup $name]
+    [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+    [$latch findITerm D] connect [flop_output $flop]
+    set net [odb::dbNet_create $::block ${name}_q]
+    [$latch findITerm Q] connect $net
+    $latch setLocation {*}[$flop getLocation]
+    $latch setPlacementStatus PLACED
+    return $net
+}
+proc flop_output {flop} {
+    set iterm [$flop findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$flop getName]_QN"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set join [[$block findInst u_part0] findITerm "scan_in\[$chain\]"]
+    set source [$join getNet]
+    if {$source eq "NULL"} { error "scan: u_part0/scan_in\[$chain\] is not driven" }
+    $join disconnect
+    set segment [lindex $segments $chain]
+    set previous ""
+    foreach entry $segment {
+        lassign $entry x y flop clock
+        if {$previous ne "" && $clock ne [lindex $previous 3]} {
+            set source [lockup_after [lindex $previous 2] scan_lockup_$latches]
+            incr latches
+        } elseif {$previous ne ""} {
+            set source [flop_output [lindex $previous 2]]
+        }
+        [$flop findITerm SI] connect $source
+        set previous $entry
+    }
+    if {[lindex $previous 3] ne $clock_port} {
+        set source [lockup_after [lindex $previous 2] scan_lockup_$latches]
+        incr latches
+    } else {
+        set source [flop_output [lindex $previous 2]]
+    }
+    $join connect $source
+    puts "scan: top chain $chain has [llength $segment] flops"
+}
+puts "scan: $latches lock-up latches"
+
 # repair and legal places
+# Case analysis holds the scan controls in mission mode, so their nets are
+# neither estimated nor repaired. They are freed for electrical repair.
 # The spine's long wires set most of the top's timing, and the clock tree
 # changes little of them, so setup is repaired here already. Pins and gates
 # stay as synthesis left them, for the equivalence proof.
+free_scan_controls
+repair_design -slew_margin $slew_margin
+read_sdc $build/synth/synth.sdc
 estimate_parasitics -placement
-repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement

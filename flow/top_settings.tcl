@@ -66,6 +66,9 @@ set row_height 0.27
 set site_width 0.054
 set core_margin 1.08
 set west_end 24.0
+# The unit is repeated along the exchange, so its outline is rounded up to
+# the bump pitch, and every copy then sees the same bumps. The east end, at
+# least this wide, takes what the rounding adds.
 set east_end 30.0
 set channel 8.0
 set spine 150.0
@@ -99,15 +102,17 @@ set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
-set m8_strap_pitch 12.5
+set m8_strap_pitch 6.25
 set m9_strap_width 1.6
-set m9_strap_pitch 25.0
+set m9_strap_pitch 6.25
 set pair_spacing 1.4
 # The chip's bump grid has a 50 um pitch with the unit's lower-left corner
 # midway between bumps, and VDD and VSS alternate in both directions.
 set bump_pitch 50.0
 set bump_origin 25.0
 set bump_margin 8.0
+# pad width, over which a bump feeds the straps under it
+set bump_pad 16.0
 
 # routing
 set signal_layers M2-M7
@@ -134,6 +139,47 @@ set drop_offset 2.0
 # port registers and the spine's repeaters near their pins.
 set place_density 0.55
 
+# scan
+# The TDR is itself a shift register between tap_tdi and tap_tdo, tested
+# through the TAP, so its tck flops stay off the chains. Every other flop
+# is swapped for its mux-D twin and stitched into 16 chains.
+set scan_chains 16
+set scan_clocks {core_clk axi_clk}
+set lockup_master DLLx1_ASAP7_75t_R
+
+# The clock port behind a register's clock pin, through clock gates and
+# buffers, or "" for any other source.
+proc register_clock {iterm} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$driver findITerm CLK]
+        } elseif {[string match BUF* $master]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Case analysis holds scan_en and scan_mode in mission mode, and the timer
+# then neither estimates their nets nor reports their slew, so repair leaves
+# them unbuffered. Electrical and hold repair run with them free, and the
+# constraints are read again afterwards.
+proc free_scan_controls {{parasitics placement}} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    estimate_parasitics -$parasitics
+}
+
 # Behind the tree, repair may size the scan flops, as in the partition.
 set repair_dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] SDFL*]
 
@@ -152,6 +198,9 @@ set clock_delay_step 45
 set clock_west_lead 40
 
 # timing repair
+# Routed slews came out up to 1% over the 320 ps limit on the scan enable's
+# leaves, so electrical repair aims 10% under it.
+set slew_margin 10
 set setup_margin 10
 # Hold keeps a margin because extraction read hold up to 16 ps worse than
 # the global routes did.
@@ -197,12 +246,22 @@ proc pin_arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
+# The east end starts at the east edge of the last partition column, in um.
+proc east_end_x {} {
+    set block [ord::get_db_block]
+    set edge 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::part_master} { set edge [expr {max($edge, [[$inst getBBox] xMax])}] }
+    }
+    expr {$edge / double([$block getDbUnitsPerMicron])}
+}
+
 # In a session of one corner the timer's only scene has no corner name, so
 # the corner is given.
 proc clock_spread {file {single ""}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set east [expr {[[$block getDieArea] xMax] - $::east_end * $dbu}]
+    set east [expr {round([east_end_x] * $dbu)}]
     set columns {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::part_master} continue

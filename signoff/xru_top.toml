@@ -101,42 +101,339 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the top's flops for their mux-D scan twins and stitches its own chains ahead of the partitions'"
 
-# Feed points on the M9 straps under each 16 um bump of the chip's 50 um
-# grid, which starts 25 um from the unit's lower-left corner with VDD there
-# and alternates in both directions.
+# Feed points of the chip's 50 um bump grid, which starts 25 um from the
+# unit's lower-left corner with VDD there and alternates in both directions.
+# Each bump's 16 um pad feeds every M9 strap of its net under it, at five
+# points 3 um apart. flow/top_pdn.tcl writes the lists below to
+# build/xru_top/pdn/sources.toml, from which they are copied.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 23.5, 19], ["M9", 23.5, 25], ["M9", 23.5, 31], ["M9", 23.5, 119], ["M9", 23.5, 125], ["M9", 23.5, 131],
-    ["M9", 23.5, 219], ["M9", 23.5, 225], ["M9", 23.5, 231], ["M9", 73.5, 69], ["M9", 73.5, 75], ["M9", 73.5, 81],
-    ["M9", 73.5, 169], ["M9", 73.5, 175], ["M9", 73.5, 181], ["M9", 123.5, 19], ["M9", 123.5, 25], ["M9", 123.5, 31],
-    ["M9", 123.5, 119], ["M9", 123.5, 125], ["M9", 123.5, 131], ["M9", 123.5, 219], ["M9", 123.5, 225], ["M9", 123.5, 231],
-    ["M9", 173.5, 69], ["M9", 173.5, 75], ["M9", 173.5, 81], ["M9", 173.5, 169], ["M9", 173.5, 175], ["M9", 173.5, 181],
-    ["M9", 223.5, 19], ["M9", 223.5, 25], ["M9", 223.5, 31], ["M9", 223.5, 119], ["M9", 223.5, 125], ["M9", 223.5, 131],
-    ["M9", 223.5, 219], ["M9", 223.5, 225], ["M9", 223.5, 231], ["M9", 273.5, 69], ["M9", 273.5, 75], ["M9", 273.5, 81],
-    ["M9", 273.5, 169], ["M9", 273.5, 175], ["M9", 273.5, 181], ["M9", 323.5, 19], ["M9", 323.5, 25], ["M9", 323.5, 31],
-    ["M9", 323.5, 119], ["M9", 323.5, 125], ["M9", 323.5, 131], ["M9", 323.5, 219], ["M9", 323.5, 225], ["M9", 323.5, 231],
-    ["M9", 373.5, 69], ["M9", 373.5, 75], ["M9", 373.5, 81], ["M9", 373.5, 169], ["M9", 373.5, 175], ["M9", 373.5, 181],
-    ["M9", 423.5, 19], ["M9", 423.5, 25], ["M9", 423.5, 31], ["M9", 423.5, 119], ["M9", 423.5, 125], ["M9", 423.5, 131],
-    ["M9", 423.5, 219], ["M9", 423.5, 225], ["M9", 423.5, 231], ["M9", 473.5, 69], ["M9", 473.5, 75], ["M9", 473.5, 81],
-    ["M9", 473.5, 169], ["M9", 473.5, 175], ["M9", 473.5, 181], ["M9", 523.5, 19], ["M9", 523.5, 25], ["M9", 523.5, 31],
-    ["M9", 523.5, 119], ["M9", 523.5, 125], ["M9", 523.5, 131], ["M9", 523.5, 219], ["M9", 523.5, 225], ["M9", 523.5, 231],
-    ["M9", 573.5, 69], ["M9", 573.5, 75], ["M9", 573.5, 81], ["M9", 573.5, 169], ["M9", 573.5, 175], ["M9", 573.5, 181],
+    ["M9", 17.250, 19.000], ["M9", 17.250, 22.000], ["M9", 17.250, 25.000],
+    ["M9", 17.250, 28.000], ["M9", 17.250, 31.000], ["M9", 23.500, 19.000],
+    ["M9", 23.500, 22.000], ["M9", 23.500, 25.000], ["M9", 23.500, 28.000],
+    ["M9", 23.500, 31.000], ["M9", 29.750, 19.000], ["M9", 29.750, 22.000],
+    ["M9", 29.750, 25.000], ["M9", 29.750, 28.000], ["M9", 29.750, 31.000],
+    ["M9", 17.250, 119.000], ["M9", 17.250, 122.000], ["M9", 17.250, 125.000],
+    ["M9", 17.250, 128.000], ["M9", 17.250, 131.000], ["M9", 23.500, 119.000],
+    ["M9", 23.500, 122.000], ["M9", 23.500, 125.000], ["M9", 23.500, 128.000],
+    ["M9", 23.500, 131.000], ["M9", 29.750, 119.000], ["M9", 29.750, 122.000],
+    ["M9", 29.750, 125.000], ["M9", 29.750, 128.000], ["M9", 29.750, 131.000],
+    ["M9", 17.250, 219.000], ["M9", 17.250, 222.000], ["M9", 17.250, 225.000],
+    ["M9", 17.250, 228.000], ["M9", 17.250, 231.000], ["M9", 23.500, 219.000],
+    ["M9", 23.500, 222.000], ["M9", 23.500, 225.000], ["M9", 23.500, 228.000],
+    ["M9", 23.500, 231.000], ["M9", 29.750, 219.000], ["M9", 29.750, 222.000],
+    ["M9", 29.750, 225.000], ["M9", 29.750, 228.000], ["M9", 29.750, 231.000],
+    ["M9", 67.250, 69.000], ["M9", 67.250, 72.000], ["M9", 67.250, 75.000],
+    ["M9", 67.250, 78.000], ["M9", 67.250, 81.000], ["M9", 73.500, 69.000],
+    ["M9", 73.500, 72.000], ["M9", 73.500, 75.000], ["M9", 73.500, 78.000],
+    ["M9", 73.500, 81.000], ["M9", 79.750, 69.000], ["M9", 79.750, 72.000],
+    ["M9", 79.750, 75.000], ["M9", 79.750, 78.000], ["M9", 79.750, 81.000],
+    ["M9", 67.250, 169.000], ["M9", 67.250, 172.000], ["M9", 67.250, 175.000],
+    ["M9", 67.250, 178.000], ["M9", 67.250, 181.000], ["M9", 73.500, 169.000],
+    ["M9", 73.500, 172.000], ["M9", 73.500, 175.000], ["M9", 73.500, 178.000],
+    ["M9", 73.500, 181.000], ["M9", 79.750, 169.000], ["M9", 79.750, 172.000],
+    ["M9", 79.750, 175.000], ["M9", 79.750, 178.000], ["M9", 79.750, 181.000],
+    ["M9", 117.250, 19.000], ["M9", 117.250, 22.000], ["M9", 117.250, 25.000],
+    ["M9", 117.250, 28.000], ["M9", 117.250, 31.000], ["M9", 123.500, 19.000],
+    ["M9", 123.500, 22.000], ["M9", 123.500, 25.000], ["M9", 123.500, 28.000],
+    ["M9", 123.500, 31.000], ["M9", 129.750, 19.000], ["M9", 129.750, 22.000],
+    ["M9", 129.750, 25.000], ["M9", 129.750, 28.000], ["M9", 129.750, 31.000],
+    ["M9", 117.250, 119.000], ["M9", 117.250, 122.000], ["M9", 117.250, 125.000],
+    ["M9", 117.250, 128.000], ["M9", 117.250, 131.000], ["M9", 123.500, 119.000],
+    ["M9", 123.500, 122.000], ["M9", 123.500, 125.000], ["M9", 123.500, 128.000],
+    ["M9", 123.500, 131.000], ["M9", 129.750, 119.000], ["M9", 129.750, 122.000],
+    ["M9", 129.750, 125.000], ["M9", 129.750, 128.000], ["M9", 129.750, 131.000],
+    ["M9", 117.250, 219.000], ["M9", 117.250, 222.000], ["M9", 117.250, 225.000],
+    ["M9", 117.250, 228.000], ["M9", 117.250, 231.000], ["M9", 123.500, 219.000],
+    ["M9", 123.500, 222.000], ["M9", 123.500, 225.000], ["M9", 123.500, 228.000],
+    ["M9", 123.500, 231.000], ["M9", 129.750, 219.000], ["M9", 129.750, 222.000],
+    ["M9", 129.750, 225.000], ["M9", 129.750, 228.000], ["M9", 129.750, 231.000],
+    ["M9", 167.250, 69.000], ["M9", 167.250, 72.000], ["M9", 167.250, 75.000],
+    ["M9", 167.250, 78.000], ["M9", 167.250, 81.000], ["M9", 173.500, 69.000],
+    ["M9", 173.500, 72.000], ["M9", 173.500, 75.000], ["M9", 173.500, 78.000],
+    ["M9", 173.500, 81.000], ["M9", 179.750, 69.000], ["M9", 179.750, 72.000],
+    ["M9", 179.750, 75.000], ["M9", 179.750, 78.000], ["M9", 179.750, 81.000],
+    ["M9", 167.250, 169.000], ["M9", 167.250, 172.000], ["M9", 167.250, 175.000],
+    ["M9", 167.250, 178.000], ["M9", 167.250, 181.000], ["M9", 173.500, 169.000],
+    ["M9", 173.500, 172.000], ["M9", 173.500, 175.000], ["M9", 173.500, 178.000],
+    ["M9", 173.500, 181.000], ["M9", 179.750, 169.000], ["M9", 179.750, 172.000],
+    ["M9", 179.750, 175.000], ["M9", 179.750, 178.000], ["M9", 179.750, 181.000],
+    ["M9", 217.250, 19.000], ["M9", 217.250, 22.000], ["M9", 217.250, 25.000],
+    ["M9", 217.250, 28.000], ["M9", 217.250, 31.000], ["M9", 223.500, 19.000],
+    ["M9", 223.500, 22.000], ["M9", 223.500, 25.000], ["M9", 223.500, 28.000],
+    ["M9", 223.500, 31.000], ["M9", 229.750, 19.000], ["M9", 229.750, 22.000],
+    ["M9", 229.750, 25.000], ["M9", 229.750, 28.000], ["M9", 229.750, 31.000],
+    ["M9", 217.250, 119.000], ["M9", 217.250, 122.000], ["M9", 217.250, 125.000],
+    ["M9", 217.250, 128.000], ["M9", 217.250, 131.000], ["M9", 223.500, 119.000],
+    ["M9", 223.500, 122.000], ["M9", 223.500, 125.000], ["M9", 223.500, 128.000],
+    ["M9", 223.500, 131.000], ["M9", 229.750, 119.000], ["M9", 229.750, 122.000],
+    ["M9", 229.750, 125.000], ["M9", 229.750, 128.000], ["M9", 229.750, 131.000],
+    ["M9", 217.250, 219.000], ["M9", 217.250, 222.000], ["M9", 217.250, 225.000],
+    ["M9", 217.250, 228.000], ["M9", 217.250, 231.000], ["M9", 223.500, 219.000],
+    ["M9", 223.500, 222.000], ["M9", 223.500, 225.000], ["M9", 223.500, 228.000],
+    ["M9", 223.500, 231.000], ["M9", 229.750, 219.000], ["M9", 229.750, 222.000],
+    ["M9", 229.750, 225.000], ["M9", 229.750, 228.000], ["M9", 229.750, 231.000],
+    ["M9", 267.250, 69.000], ["M9", 267.250, 72.000], ["M9", 267.250, 75.000],
+    ["M9", 267.250, 78.000], ["M9", 267.250, 81.000], ["M9", 273.500, 69.000],
+    ["M9", 273.500, 72.000], ["M9", 273.500, 75.000], ["M9", 273.500, 78.000],
+    ["M9", 273.500, 81.000], ["M9", 279.750, 69.000], ["M9", 279.750, 72.000],
+    ["M9", 279.750, 75.000], ["M9", 279.750, 78.000], ["M9", 279.750, 81.000],
+    ["M9", 267.250, 169.000], ["M9", 267.250, 172.000], ["M9", 267.250, 175.000],
+    ["M9", 267.250, 178.000], ["M9", 267.250, 181.000], ["M9", 273.500, 169.000],
+    ["M9", 273.500, 172.000], ["M9", 273.500, 175.000], ["M9", 273.500, 178.000],
+    ["M9", 273.500, 181.000], ["M9", 279.750, 169.000], ["M9", 279.750, 172.000],
+    ["M9", 279.750, 175.000], ["M9", 279.750, 178.000], ["M9", 279.750, 181.000],
+    ["M9", 317.250, 19.000], ["M9", 317.250, 22.000], ["M9", 317.250, 25.000],
+    ["M9", 317.250, 28.000], ["M9", 317.250, 31.000], ["M9", 323.500, 19.000],
+    ["M9", 323.500, 22.000], ["M9", 323.500, 25.000], ["M9", 323.500, 28.000],
+    ["M9", 323.500, 31.000], ["M9", 329.750, 19.000], ["M9", 329.750, 22.000],
+    ["M9", 329.750, 25.000], ["M9", 329.750, 28.000], ["M9", 329.750, 31.000],
+    ["M9", 317.250, 119.000], ["M9", 317.250, 122.000], ["M9", 317.250, 125.000],
+    ["M9", 317.250, 128.000], ["M9", 317.250, 131.000], ["M9", 323.500, 119.000],
+    ["M9", 323.500, 122.000], ["M9", 323.500, 125.000], ["M9", 323.500, 128.000],
+    ["M9", 323.500, 131.000], ["M9", 329.750, 119.000], ["M9", 329.750, 122.000],
+    ["M9", 329.750, 125.000], ["M9", 329.750, 128.000], ["M9", 329.750, 131.000],
+    ["M9", 317.250, 219.000], ["M9", 317.250, 222.000], ["M9", 317.250, 225.000],
+    ["M9", 317.250, 228.000], ["M9", 317.250, 231.000], ["M9", 323.500, 219.000],
+    ["M9", 323.500, 222.000], ["M9", 323.500, 225.000], ["M9", 323.500, 228.000],
+    ["M9", 323.500, 231.000], ["M9", 329.750, 219.000], ["M9", 329.750, 222.000],
+    ["M9", 329.750, 225.000], ["M9", 329.750, 228.000], ["M9", 329.750, 231.000],
+    ["M9", 367.250, 69.000], ["M9", 367.250, 72.000], ["M9", 367.250, 75.000],
+    ["M9", 367.250, 78.000], ["M9", 367.250, 81.000], ["M9", 373.500, 69.000],
+    ["M9", 373.500, 72.000], ["M9", 373.500, 75.000], ["M9", 373.500, 78.000],
+    ["M9", 373.500, 81.000], ["M9", 379.750, 69.000], ["M9", 379.750, 72.000],
+    ["M9", 379.750, 75.000], ["M9", 379.750, 78.000], ["M9", 379.750, 81.000],
+    ["M9", 367.250, 169.000], ["M9", 367.250, 172.000], ["M9", 367.250, 175.000],
+    ["M9", 367.250, 178.000], ["M9", 367.250, 181.000], ["M9", 373.500, 169.000],
+    ["M9", 373.500, 172.000], ["M9", 373.500, 175.000], ["M9", 373.500, 178.000],
+    ["M9", 373.500, 181.000], ["M9", 379.750, 169.000], ["M9", 379.750, 172.000],
+    ["M9", 379.750, 175.000], ["M9", 379.750, 178.000], ["M9", 379.750, 181.000],
+    ["M9", 417.250, 19.000], ["M9", 417.250, 22.000], ["M9", 417.250, 25.000],
+    ["M9", 417.250, 28.000], ["M9", 417.250, 31.000], ["M9", 423.500, 19.000],
+    ["M9", 423.500, 22.000], ["M9", 423.500, 25.000], ["M9", 423.500, 28.000],
+    ["M9", 423.500, 31.000], ["M9", 429.750, 19.000], ["M9", 429.750, 22.000],
+    ["M9", 429.750, 25.000], ["M9", 429.750, 28.000], ["M9", 429.750, 31.000],
+    ["M9", 417.250, 119.000], ["M9", 417.250, 122.000], ["M9", 417.250, 125.000],
+    ["M9", 417.250, 128.000], ["M9", 417.250, 131.000], ["M9", 423.500, 119.000],
+    ["M9", 423.500, 122.000], ["M9", 423.500, 125.000], ["M9", 423.500, 128.000],
+    ["M9", 423.500, 131.000], ["M9", 429.750, 119.000], ["M9", 429.750, 122.000],
+    ["M9", 429.750, 125.000], ["M9", 429.750, 128.000], ["M9", 429.750, 131.000],
+    ["M9", 417.250, 219.000], ["M9", 417.250, 222.000], ["M9", 417.250, 225.000],
+    ["M9", 417.250, 228.000], ["M9", 417.250, 231.000], ["M9", 423.500, 219.000],
+    ["M9", 423.500, 222.000], ["M9", 423.500, 225.000], ["M9", 423.500, 228.000],
+    ["M9", 423.500, 231.000], ["M9", 429.750, 219.000], ["M9", 429.750, 222.000],
+    ["M9", 429.750, 225.000], ["M9", 429.750, 228.000], ["M9", 429.750, 231.000],
+    ["M9", 467.250, 69.000], ["M9", 467.250, 72.000], ["M9", 467.250, 75.000],
+    ["M9", 467.250, 78.000], ["M9", 467.250, 81.000], ["M9", 473.500, 69.000],
+    ["M9", 473.500, 72.000], ["M9", 473.500, 75.000], ["M9", 473.500, 78.000],
+    ["M9", 473.500, 81.000], ["M9", 479.750, 69.000], ["M9", 479.750, 72.000],
+    ["M9", 479.750, 75.000], ["M9", 479.750, 78.000], ["M9", 479.750, 81.000],
+    ["M9", 467.250, 169.000], ["M9", 467.250, 172.000], ["M9", 467.250, 175.000],
+    ["M9", 467.250, 178.000], ["M9", 467.250, 181.000], ["M9", 473.500, 169.000],
+    ["M9", 473.500, 172.000], ["M9", 473.500, 175.000], ["M9", 473.500, 178.000],
+    ["M9", 473.500, 181.000], ["M9", 479.750, 169.000], ["M9", 479.750, 172.000],
+    ["M9", 479.750, 175.000], ["M9", 479.750, 178.000], ["M9", 479.750, 181.000],
+    ["M9", 517.250, 19.000], ["M9", 517.250, 22.000], ["M9", 517.250, 25.000],
+    ["M9", 517.250, 28.000], ["M9", 517.250, 31.000], ["M9", 523.500, 19.000],
+    ["M9", 523.500, 22.000], ["M9", 523.500, 25.000], ["M9", 523.500, 28.000],
+    ["M9", 523.500, 31.000], ["M9", 529.750, 19.000], ["M9", 529.750, 22.000],
+    ["M9", 529.750, 25.000], ["M9", 529.750, 28.000], ["M9", 529.750, 31.000],
+    ["M9", 517.250, 119.000], ["M9", 517.250, 122.000], ["M9", 517.250, 125.000],
+    ["M9", 517.250, 128.000], ["M9", 517.250, 131.000], ["M9", 523.500, 119.000],
+    ["M9", 523.500, 122.000], ["M9", 523.500, 125.000], ["M9", 523.500, 128.000],
+    ["M9", 523.500, 131.000], ["M9", 529.750, 119.000], ["M9", 529.750, 122.000],
+    ["M9", 529.750, 125.000], ["M9", 529.750, 128.000], ["M9", 529.750, 131.000],
+    ["M9", 517.250, 219.000], ["M9", 517.250, 222.000], ["M9", 517.250, 225.000],
+    ["M9", 517.250, 228.000], ["M9", 517.250, 231.000], ["M9", 523.500, 219.000],
+    ["M9", 523.500, 222.000], ["M9", 523.500, 225.000], ["M9", 523.500, 228.000],
+    ["M9", 523.500, 231.000], ["M9", 529.750, 219.000], ["M9", 529.750, 222.000],
+    ["M9", 529.750, 225.000], ["M9", 529.750, 228.000], ["M9", 529.750, 231.000],
+    ["M9", 567.250, 69.000], ["M9", 567.250, 72.000], ["M9", 567.250, 75.000],
+    ["M9", 567.250, 78.000], ["M9", 567.250, 81.000], ["M9", 573.500, 69.000],
+    ["M9", 573.500, 72.000], ["M9", 573.500, 75.000], ["M9", 573.500, 78.000],
+    ["M9", 573.500, 81.000], ["M9", 579.750, 69.000], ["M9", 579.750, 72.000],
+    ["M9", 579.750, 75.000], ["M9", 579.750, 78.000], ["M9", 579.750, 81.000],
+    ["M9", 567.250, 169.000], ["M9", 567.250, 172.000], ["M9", 567.250, 175.000],
+    ["M9", 567.250, 178.000], ["M9", 567.250, 181.000], ["M9", 573.500, 169.000],
+    ["M9", 573.500, 172.000], ["M9", 573.500, 175.000], ["M9", 573.500, 178.000],
+    ["M9", 573.500, 181.000], ["M9", 579.750, 169.000], ["M9", 579.750, 172.000],
+    ["M9", 579.750, 175.000], ["M9", 579.750, 178.000], ["M9", 579.750, 181.000],
+    ["M9", 617.250, 19.000], ["M9", 617.250, 22.000], ["M9", 617.250, 25.000],
+    ["M9", 617.250, 28.000], ["M9", 617.250, 31.000], ["M9", 623.500, 19.000],
+    ["M9", 623.500, 22.000], ["M9", 623.500, 25.000], ["M9", 623.500, 28.000],
+    ["M9", 623.500, 31.000], ["M9", 629.750, 19.000], ["M9", 629.750, 22.000],
+    ["M9", 629.750, 25.000], ["M9", 629.750, 28.000], ["M9", 629.750, 31.000],
+    ["M9", 617.250, 119.000], ["M9", 617.250, 122.000], ["M9", 617.250, 125.000],
+    ["M9", 617.250, 128.000], ["M9", 617.250, 131.000], ["M9", 623.500, 119.000],
+    ["M9", 623.500, 122.000], ["M9", 623.500, 125.000], ["M9", 623.500, 128.000],
+    ["M9", 623.500, 131.000], ["M9", 629.750, 119.000], ["M9", 629.750, 122.000],
+    ["M9", 629.750, 125.000], ["M9", 629.750, 128.000], ["M9", 629.750, 131.000],
+    ["M9", 617.250, 219.000], ["M9", 617.250, 222.000], ["M9", 617.250, 225.000],
+    ["M9", 617.250, 228.000], ["M9", 617.250, 231.000], ["M9", 623.500, 219.000],
+    ["M9", 623.500, 222.000], ["M9", 623.500, 225.000], ["M9", 623.500, 228.000],
+    ["M9", 623.500, 231.000], ["M9", 629.750, 219.000], ["M9", 629.750, 222.000],
+    ["M9", 629.750, 225.000], ["M9", 629.750, 228.000], ["M9", 629.750, 231.000],
 ]
 sources.VSS = [
-    ["M9", 26.5, 69], ["M9", 26.5, 75], ["M9", 26.5, 81], ["M9", 26.5, 169], ["M9", 26.5, 175], ["M9", 26.5, 181],
-    ["M9", 76.5, 19], ["M9", 76.5, 25], ["M9", 76.5, 31], ["M9", 76.5, 119], ["M9", 76.5, 125], ["M9", 76.5, 131],
-    ["M9", 76.5, 219], ["M9", 76.5, 225], ["M9", 76.5, 231], ["M9", 126.5, 69], ["M9", 126.5, 75], ["M9", 126.5, 81],
-    ["M9", 126.5, 169], ["M9", 126.5, 175], ["M9", 126.5, 181], ["M9", 176.5, 19], ["M9", 176.5, 25], ["M9", 176.5, 31],
-    ["M9", 176.5, 119], ["M9", 176.5, 125], ["M9", 176.5, 131], ["M9", 176.5, 219], ["M9", 176.5, 225], ["M9", 176.5, 231],
-    ["M9", 226.5, 69], ["M9", 226.5, 75], ["M9", 226.5, 81], ["M9", 226.5, 169], ["M9", 226.5, 175], ["M9", 226.5, 181],
-    ["M9", 276.5, 19], ["M9", 276.5, 25], ["M9", 276.5, 31], ["M9", 276.5, 119], ["M9", 276.5, 125], ["M9", 276.5, 131],
-    ["M9", 276.5, 219], ["M9", 276.5, 225], ["M9", 276.5, 231], ["M9", 326.5, 69], ["M9", 326.5, 75], ["M9", 326.5, 81],
-    ["M9", 326.5, 169], ["M9", 326.5, 175], ["M9", 326.5, 181], ["M9", 376.5, 19], ["M9", 376.5, 25], ["M9", 376.5, 31],
-    ["M9", 376.5, 119], ["M9", 376.5, 125], ["M9", 376.5, 131], ["M9", 376.5, 219], ["M9", 376.5, 225], ["M9", 376.5, 231],
-    ["M9", 426.5, 69], ["M9", 426.5, 75], ["M9", 426.5, 81], ["M9", 426.5, 169], ["M9", 426.5, 175], ["M9", 426.5, 181],
-    ["M9", 476.5, 19], ["M9", 476.5, 25], ["M9", 476.5, 31], ["M9", 476.5, 119], ["M9", 476.5, 125], ["M9", 476.5, 131],
-    ["M9", 476.5, 219], ["M9", 476.5, 225], ["M9", 476.5, 231], ["M9", 526.5, 69], ["M9", 526.5, 75], ["M9", 526.5, 81],
-    ["M9", 526.5, 169], ["M9", 526.5, 175], ["M9", 526.5, 181], ["M9", 576.5, 19], ["M9", 576.5, 25], ["M9", 576.5, 31],
-    ["M9", 576.5, 119], ["M9", 576.5, 125], ["M9", 576.5, 131], ["M9", 576.5, 219], ["M9", 576.5, 225], ["M9", 576.5, 231],
+    ["M9", 20.250, 69.000], ["M9", 20.250, 72.000], ["M9", 20.250, 75.000],
+    ["M9", 20.250, 78.000], ["M9", 20.250, 81.000], ["M9", 26.500, 69.000],
+    ["M9", 26.500, 72.000], ["M9", 26.500, 75.000], ["M9", 26.500, 78.000],
+    ["M9", 26.500, 81.000], ["M9", 32.750, 69.000], ["M9", 32.750, 72.000],
+    ["M9", 32.750, 75.000], ["M9", 32.750, 78.000], ["M9", 32.750, 81.000],
+    ["M9", 20.250, 169.000], ["M9", 20.250, 172.000], ["M9", 20.250, 175.000],
+    ["M9", 20.250, 178.000], ["M9", 20.250, 181.000], ["M9", 26.500, 169.000],
+    ["M9", 26.500, 172.000], ["M9", 26.500, 175.000], ["M9", 26.500, 178.000],
+    ["M9", 26.500, 181.000], ["M9", 32.750, 169.000], ["M9", 32.750, 172.000],
+    ["M9", 32.750, 175.000], ["M9", 32.750, 178.000], ["M9", 32.750, 181.000],
+    ["M9", 70.250, 19.000], ["M9", 70.250, 22.000], ["M9", 70.250, 25.000],
+    ["M9", 70.250, 28.000], ["M9", 70.250, 31.000], ["M9", 76.500, 19.000],
+    ["M9", 76.500, 22.000], ["M9", 76.500, 25.000], ["M9", 76.500, 28.000],
+    ["M9", 76.500, 31.000], ["M9", 82.750, 19.000], ["M9", 82.750, 22.000],
+    ["M9", 82.750, 25.000], ["M9", 82.750, 28.000], ["M9", 82.750, 31.000],
+    ["M9", 70.250, 119.000], ["M9", 70.250, 122.000], ["M9", 70.250, 125.000],
+    ["M9", 70.250, 128.000], ["M9", 70.250, 131.000], ["M9", 76.500, 119.000],
+    ["M9", 76.500, 122.000], ["M9", 76.500, 125.000], ["M9", 76.500, 128.000],
+    ["M9", 76.500, 131.000], ["M9", 82.750, 119.000], ["M9", 82.750, 122.000],
+    ["M9", 82.750, 125.000], ["M9", 82.750, 128.000], ["M9", 82.750, 131.000],
+    ["M9", 70.250, 219.000], ["M9", 70.250, 222.000], ["M9", 70.250, 225.000],
+    ["M9", 70.250, 228.000], ["M9", 70.250, 231.000], ["M9", 76.500, 219.000],
+    ["M9", 76.500, 222.000], ["M9", 76.500, 225.000], ["M9", 76.500, 228.000],
+    ["M9", 76.500, 231.000], ["M9", 82.750, 219.000], ["M9", 82.750, 222.000],
+    ["M9", 82.750, 225.000], ["M9", 82.750, 228.000], ["M9", 82.750, 231.000],
+    ["M9", 120.250, 69.000], ["M9", 120.250, 72.000], ["M9", 120.250, 75.000],
+    ["M9", 120.250, 78.000], ["M9", 120.250, 81.000], ["M9", 126.500, 69.000],
+    ["M9", 126.500, 72.000], ["M9", 126.500, 75.000], ["M9", 126.500, 78.000],
+    ["M9", 126.500, 81.000], ["M9", 132.750, 69.000], ["M9", 132.750, 72.000],
+    ["M9", 132.750, 75.000], ["M9", 132.750, 78.000], ["M9", 132.750, 81.000],
+    ["M9", 120.250, 169.000], ["M9", 120.250, 172.000], ["M9", 120.250, 175.000],
+    ["M9", 120.250, 178.000], ["M9", 120.250, 181.000], ["M9", 126.500, 169.000],
+    ["M9", 126.500, 172.000], ["M9", 126.500, 175.000], ["M9", 126.500, 178.000],
+    ["M9", 126.500, 181.000], ["M9", 132.750, 169.000], ["M9", 132.750, 172.000],
+    ["M9", 132.750, 175.000], ["M9", 132.750, 178.000], ["M9", 132.750, 181.000],
+    ["M9", 170.250, 19.000], ["M9", 170.250, 22.000], ["M9", 170.250, 25.000],
+    ["M9", 170.250, 28.000], ["M9", 170.250, 31.000], ["M9", 176.500, 19.000],
+    ["M9", 176.500, 22.000], ["M9", 176.500, 25.000], ["M9", 176.500, 28.000],
+    ["M9", 176.500, 31.000], ["M9", 182.750, 19.000], ["M9", 182.750, 22.000],
+    ["M9", 182.750, 25.000], ["M9", 182.750, 28.000], ["M9", 182.750, 31.000],
+    ["M9", 170.250, 119.000], ["M9", 170.250, 122.000], ["M9", 170.250, 125.000],
+    ["M9", 170.250, 128.000], ["M9", 170.250, 131.000], ["M9", 176.500, 119.000],
+    ["M9", 176.500, 122.000], ["M9", 176.500, 125.000], ["M9", 176.500, 128.000],
+    ["M9", 176.500, 131.000], ["M9", 182.750, 119.000], ["M9", 182.750, 122.000],
+    ["M9", 182.750, 125.000], ["M9", 182.750, 128.000], ["M9", 182.750, 131.000],
+    ["M9", 170.250, 219.000], ["M9", 170.250, 222.000], ["M9", 170.250, 225.000],
+    ["M9", 170.250, 228.000], ["M9", 170.250, 231.000], ["M9", 176.500, 219.000],
+    ["M9", 176.500, 222.000], ["M9", 176.500, 225.000], ["M9", 176.500, 228.000],
+    ["M9", 176.500, 231.000], ["M9", 182.750, 219.000], ["M9", 182.750, 222.000],
+    ["M9", 182.750, 225.000], ["M9", 182.750, 228.000], ["M9", 182.750, 231.000],
+    ["M9", 220.250, 69.000], ["M9", 220.250, 72.000], ["M9", 220.250, 75.000],
+    ["M9", 220.250, 78.000], ["M9", 220.250, 81.000], ["M9", 226.500, 69.000],
+    ["M9", 226.500, 72.000], ["M9", 226.500, 75.000], ["M9", 226.500, 78.000],
+    ["M9", 226.500, 81.000], ["M9", 232.750, 69.000], ["M9", 232.750, 72.000],
+    ["M9", 232.750, 75.000], ["M9", 232.750, 78.000], ["M9", 232.750, 81.000],
+    ["M9", 220.250, 169.000], ["M9", 220.250, 172.000], ["M9", 220.250, 175.000],
+    ["M9", 220.250, 178.000], ["M9", 220.250, 181.000], ["M9", 226.500, 169.000],
+    ["M9", 226.500, 172.000], ["M9", 226.500, 175.000], ["M9", 226.500, 178.000],
+    ["M9", 226.500, 181.000], ["M9", 232.750, 169.000], ["M9", 232.750, 172.000],
+    ["M9", 232.750, 175.000], ["M9", 232.750, 178.000], ["M9", 232.750, 181.000],
+    ["M9", 270.250, 19.000], ["M9", 270.250, 22.000], ["M9", 270.250, 25.000],
+    ["M9", 270.250, 28.000], ["M9", 270.250, 31.000], ["M9", 276.500, 19.000],
+    ["M9", 276.500, 22.000], ["M9", 276.500, 25.000], ["M9", 276.500, 28.000],
+    ["M9", 276.500, 31.000], ["M9", 282.750, 19.000], ["M9", 282.750, 22.000],
+    ["M9", 282.750, 25.000], ["M9", 282.750, 28.000], ["M9", 282.750, 31.000],
+    ["M9", 270.250, 119.000], ["M9", 270.250, 122.000], ["M9", 270.250, 125.000],
+    ["M9", 270.250, 128.000], ["M9", 270.250, 131.000], ["M9", 276.500, 119.000],
+    ["M9", 276.500, 122.000], ["M9", 276.500, 125.000], ["M9", 276.500, 128.000],
+    ["M9", 276.500, 131.000], ["M9", 282.750, 119.000], ["M9", 282.750, 122.000],
+    ["M9", 282.750, 125.000], ["M9", 282.750, 128.000], ["M9", 282.750, 131.000],
+    ["M9", 270.250, 219.000], ["M9", 270.250, 222.000], ["M9", 270.250, 225.000],
+    ["M9", 270.250, 228.000], ["M9", 270.250, 231.000], ["M9", 276.500, 219.000],
+    ["M9", 276.500, 222.000], ["M9", 276.500, 225.000], ["M9", 276.500, 228.000],
+    ["M9", 276.500, 231.000], ["M9", 282.750, 219.000], ["M9", 282.750, 222.000],
+    ["M9", 282.750, 225.000], ["M9", 282.750, 228.000], ["M9", 282.750, 231.000],
+    ["M9", 320.250, 69.000], ["M9", 320.250, 72.000], ["M9", 320.250, 75.000],
+    ["M9", 320.250, 78.000], ["M9", 320.250, 81.000], ["M9", 326.500, 69.000],
+    ["M9", 326.500, 72.000], ["M9", 326.500, 75.000], ["M9", 326.500, 78.000],
+    ["M9", 326.500, 81.000], ["M9", 332.750, 69.000], ["M9", 332.750, 72.000],
+    ["M9", 332.750, 75.000], ["M9", 332.750, 78.000], ["M9", 332.750, 81.000],
+    ["M9", 320.250, 169.000], ["M9", 320.250, 172.000], ["M9", 320.250, 175.000],
+    ["M9", 320.250, 178.000], ["M9", 320.250, 181.000], ["M9", 326.500, 169.000],
+    ["M9", 326.500, 172.000], ["M9", 326.500, 175.000], ["M9", 326.500, 178.000],
+    ["M9", 326.500, 181.000], ["M9", 332.750, 169.000], ["M9", 332.750, 172.000],
+    ["M9", 332.750, 175.000], ["M9", 332.750, 178.000], ["M9", 332.750, 181.000],
+    ["M9", 370.250, 19.000], ["M9", 370.250, 22.000], ["M9", 370.250, 25.000],
+    ["M9", 370.250, 28.000], ["M9", 370.250, 31.000], ["M9", 376.500, 19.000],
+    ["M9", 376.500, 22.000], ["M9", 376.500, 25.000], ["M9", 376.500, 28.000],
+    ["M9", 376.500, 31.000], ["M9", 382.750, 19.000], ["M9", 382.750, 22.000],
+    ["M9", 382.750, 25.000], ["M9", 382.750, 28.000], ["M9", 382.750, 31.000],
+    ["M9", 370.250, 119.000], ["M9", 370.250, 122.000], ["M9", 370.250, 125.000],
+    ["M9", 370.250, 128.000], ["M9", 370.250, 131.000], ["M9", 376.500, 119.000],
+    ["M9", 376.500, 122.000], ["M9", 376.500, 125.000], ["M9", 376.500, 128.000],
+    ["M9", 376.500, 131.000], ["M9", 382.750, 119.000], ["M9", 382.750, 122.000],
+    ["M9", 382.750, 125.000], ["M9", 382.750, 128.000], ["M9", 382.750, 131.000],
+    ["M9", 370.250, 219.000], ["M9", 370.250, 222.000], ["M9", 370.250, 225.000],
+    ["M9", 370.250, 228.000], ["M9", 370.250, 231.000], ["M9", 376.500, 219.000],
+    ["M9", 376.500, 222.000], ["M9", 376.500, 225.000], ["M9", 376.500, 228.000],
+    ["M9", 376.500, 231.000], ["M9", 382.750, 219.000], ["M9", 382.750, 222.000],
+    ["M9", 382.750, 225.000], ["M9", 382.750, 228.000], ["M9", 382.750, 231.000],
+    ["M9", 420.250, 69.000], ["M9", 420.250, 72.000], ["M9", 420.250, 75.000],
+    ["M9", 420.250, 78.000], ["M9", 420.250, 81.000], ["M9", 426.500, 69.000],
+    ["M9", 426.500, 72.000], ["M9", 426.500, 75.000], ["M9", 426.500, 78.000],
+    ["M9", 426.500, 81.000], ["M9", 432.750, 69.000], ["M9", 432.750, 72.000],
+    ["M9", 432.750, 75.000], ["M9", 432.750, 78.000], ["M9", 432.750, 81.000],
+    ["M9", 420.250, 169.000], ["M9", 420.250, 172.000], ["M9", 420.250, 175.000],
+    ["M9", 420.250, 178.000], ["M9", 420.250, 181.000], ["M9", 426.500, 169.000],
+    ["M9", 426.500, 172.000], ["M9", 426.500, 175.000], ["M9", 426.500, 178.000],
+    ["M9", 426.500, 181.000], ["M9", 432.750, 169.000], ["M9", 432.750, 172.000],
+    ["M9", 432.750, 175.000], ["M9", 432.750, 178.000], ["M9", 432.750, 181.000],
+    ["M9", 470.250, 19.000], ["M9", 470.250, 22.000], ["M9", 470.250, 25.000],
+    ["M9", 470.250, 28.000], ["M9", 470.250, 31.000], ["M9", 476.500, 19.000],
+    ["M9", 476.500, 22.000], ["M9", 476.500, 25.000], ["M9", 476.500, 28.000],
+    ["M9", 476.500, 31.000], ["M9", 482.750, 19.000], ["M9", 482.750, 22.000],
+    ["M9", 482.750, 25.000], ["M9", 482.750, 28.000], ["M9", 482.750, 31.000],
+    ["M9", 470.250, 119.000], ["M9", 470.250, 122.000], ["M9", 470.250, 125.000],
+    ["M9", 470.250, 128.000], ["M9", 470.250, 131.000], ["M9", 476.500, 119.000],
+    ["M9", 476.500, 122.000], ["M9", 476.500, 125.000], ["M9", 476.500, 128.000],
+    ["M9", 476.500, 131.000], ["M9", 482.750, 119.000], ["M9", 482.750, 122.000],
+    ["M9", 482.750, 125.000], ["M9", 482.750, 128.000], ["M9", 482.750, 131.000],
+    ["M9", 470.250, 219.000], ["M9", 470.250, 222.000], ["M9", 470.250, 225.000],
+    ["M9", 470.250, 228.000], ["M9", 470.250, 231.000], ["M9", 476.500, 219.000],
+    ["M9", 476.500, 222.000], ["M9", 476.500, 225.000], ["M9", 476.500, 228.000],
+    ["M9", 476.500, 231.000], ["M9", 482.750, 219.000], ["M9", 482.750, 222.000],
+    ["M9", 482.750, 225.000], ["M9", 482.750, 228.000], ["M9", 482.750, 231.000],
+    ["M9", 520.250, 69.000], ["M9", 520.250, 72.000], ["M9", 520.250, 75.000],
+    ["M9", 520.250, 78.000], ["M9", 520.250, 81.000], ["M9", 526.500, 69.000],
+    ["M9", 526.500, 72.000], ["M9", 526.500, 75.000], ["M9", 526.500, 78.000],
+    ["M9", 526.500, 81.000], ["M9", 532.750, 69.000], ["M9", 532.750, 72.000],
+    ["M9", 532.750, 75.000], ["M9", 532.750, 78.000], ["M9", 532.750, 81.000],
+    ["M9", 520.250, 169.000], ["M9", 520.250, 172.000], ["M9", 520.250, 175.000],
+    ["M9", 520.250, 178.000], ["M9", 520.250, 181.000], ["M9", 526.500, 169.000],
+    ["M9", 526.500, 172.000], ["M9", 526.500, 175.000], ["M9", 526.500, 178.000],
+    ["M9", 526.500, 181.000], ["M9", 532.750, 169.000], ["M9", 532.750, 172.000],
+    ["M9", 532.750, 175.000], ["M9", 532.750, 178.000], ["M9", 532.750, 181.000],
+    ["M9", 570.250, 19.000], ["M9", 570.250, 22.000], ["M9", 570.250, 25.000],
+    ["M9", 570.250, 28.000], ["M9", 570.250, 31.000], ["M9", 576.500, 19.000],
+    ["M9", 576.500, 22.000], ["M9", 576.500, 25.000], ["M9", 576.500, 28.000],
+    ["M9", 576.500, 31.000], ["M9", 582.750, 19.000], ["M9", 582.750, 22.000],
+    ["M9", 582.750, 25.000], ["M9", 582.750, 28.000], ["M9", 582.750, 31.000],
+    ["M9", 570.250, 119.000], ["M9", 570.250, 122.000], ["M9", 570.250, 125.000],
+    ["M9", 570.250, 128.000], ["M9", 570.250, 131.000], ["M9", 576.500, 119.000],
+    ["M9", 576.500, 122.000], ["M9", 576.500, 125.000], ["M9", 576.500, 128.000],
+    ["M9", 576.500, 131.000], ["M9", 582.750, 119.000], ["M9", 582.750, 122.000],
+    ["M9", 582.750, 125.000], ["M9", 582.750, 128.000], ["M9", 582.750, 131.000],
+    ["M9", 570.250, 219.000], ["M9", 570.250, 222.000], ["M9", 570.250, 225.000],
+    ["M9", 570.250, 228.000], ["M9", 570.250, 231.000], ["M9", 576.500, 219.000],
+    ["M9", 576.500, 222.000], ["M9", 576.500, 225.000], ["M9", 576.500, 228.000],
+    ["M9", 576.500, 231.000], ["M9", 582.750, 219.000], ["M9", 582.750, 222.000],
+    ["M9", 582.750, 225.000], ["M9", 582.750, 228.000], ["M9", 582.750, 231.000],
+    ["M9", 620.250, 69.000], ["M9", 620.250, 72.000], ["M9", 620.250, 75.000],
+    ["M9", 620.250, 78.000], ["M9", 620.250, 81.000], ["M9", 626.500, 69.000],
+    ["M9", 626.500, 72.000], ["M9", 626.500, 75.000], ["M9", 626.500, 78.000],
+    ["M9", 626.500, 81.000], ["M9", 632.750, 69.000], ["M9", 632.750, 72.000],
+    ["M9", 632.750, 75.000], ["M9", 632.750, 78.000], ["M9", 632.750, 81.000],
+    ["M9", 620.250, 169.000], ["M9", 620.250, 172.000], ["M9", 620.250, 175.000],
+    ["M9", 620.250, 178.000], ["M9", 620.250, 181.000], ["M9", 626.500, 169.000],
+    ["M9", 626.500, 172.000], ["M9", 626.500, 175.000], ["M9", 626.500, 178.000],
+    ["M9", 626.500, 181.000], ["M9", 632.750, 169.000], ["M9", 632.750, 172.000],
+    ["M9", 632.750, 175.000], ["M9", 632.750, 178.000], ["M9", 632.750, 181.000],
 ]
