@@ -5,15 +5,15 @@ xru_part,bench_rx_words_per_lane_cycle,1
 xru_part,bench_tx_words_per_lane_cycle,1
 xru_part,bench_window_end_ns,901.565
 xru_part,bench_window_start_ns,668.644
-xru_part,cell_area_um2,3518.01
+xru_part,cell_area_um2,3261.06
 xru_part,core_area_um2,5916.71
 xru_part,die_area_um2,6308.04
 xru_part,excepted_endpoints,0
 xru_part,exceptions,4
-xru_part,hold_slack_ns,0.006478
+xru_part,hold_slack_ns,0.002168
 xru_part,period_ns,0.943
-xru_part,power_mw,13.8701
-xru_part,setup_slack_ns,0.015089
+xru_part,power_mw,12.1251
+xru_part,setup_slack_ns,0.022109
 xru_part,synth_cells,12977
 xru_part,timed_endpoints,23966
-xru_part,wire_length_um,106080
+xru_part,wire_length_um,103245

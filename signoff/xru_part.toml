@@ -28,7 +28,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["xchg_in*"]
-input_ns = [0.0, 0.7]
+input_ns = [0.04, 0.7]
 
 [[timing.port]]
 name = ["xchg_out*"]
