@@ -95,10 +95,11 @@ set_output_delay {*}$test -max 20000 $tap_outputs
 set_output_delay {*}$test -min 0 $tap_outputs
 
 # TCK crossings
-# Every xru_sync chain crosses between tck and core_clk. Their first stages
-# are bounded to one core period, so a word of several bits arrives within a
-# core cycle, and their hold is not checked because the clocks are unrelated.
-set sync_first [get_cells *sync.stage1*]
+# Every xru_sync chain crosses between tck and core_clk. The data inputs of
+# their first stages are bounded to one core period, so a word of several bits
+# arrives within a core cycle, and their hold is not checked because the
+# clocks are unrelated. The scan inputs of those flops stay timed as usual.
+set sync_first [get_pins *sync.stage1*/D]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to $sync_first
 set_false_path -hold -from [get_clocks tck] -to $sync_first
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first

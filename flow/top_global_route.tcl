@@ -30,6 +30,7 @@ report_worst_slack -min
 # after it, so only timing is repaired here.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 free_scan_controls global_routing
+hold_inputs_early
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $build/synth/synth.sdc
 set_propagated_clock [all_clocks]
@@ -43,6 +44,68 @@ global_connect
 # route again over the repaired cells
 global_route -congestion_report_file $out/congestion.rpt -verbose
 report_wire_length -summary
+estimate_parasitics -global_routing
+
+# long wires over the slew limit
+# Setup repair strings some long wires along the crowded trunk bands, whose
+# placement estimate stays under the slew limit while the routed one reached
+# 560 ps against 320. Electrical repair over the whole top on these routes
+# buffered most long nets anew and overflowed the spine, so only the wires
+# over the limit get a buffer halfway along, and every other cell stays put.
+# The global routes read these slews low, so a wire that reaches a share of
+# the limit there counts as over it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [string match clknet* [$net getName]]} continue
+    set driver ""
+    set slew 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        regsub -all {[][]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {\\&} pattern
+        set pin [get_pins -quiet $pattern]
+        if {[llength $pin]} { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+    }
+    if {$driver ne "" && $slew > $slew_split_share * $max_slew} { dict set nets [$net getName] 1 }
+}
+global_route -start_incremental
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+set master [[ord::get_db] findMaster $slew_split_buffer]
+set split 0
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]] / [llength $loads]}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]] / [llength $loads]}]
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < $slew_split_length * $dbu} continue
+    set buffer [odb::dbInst_create $block $master slew_split_$split]
+    set branch [odb::dbNet_create $block slew_split_${split}_output]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr split
+}
+puts "slew: [dict size $nets] nets over the limit, $split long ones split"
+global_connect
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 report_clock_skew
 report_worst_slack -max

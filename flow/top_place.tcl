@@ -39,7 +39,9 @@ set middle [expr {($bottom + $top) / 2}]
 # exchange port registers
 # The registers behind the exchange pins are fenced into the east end with
 # their port buffers, so the top's own 424 ps and 472 ps see a short wire, and
-# the spine's long wires fall into the partitions' 600 ps.
+# the spine's long wires fall into the partitions' 600 ps. The fence starts a
+# gap east of the last partition column, where every outbound wire meets the
+# last column's own exchange pins and the trunks leave the fence.
 proc port_cells {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -61,7 +63,7 @@ foreach port [get_ports xchg_*] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
     foreach inst [port_cells $net 2] { dict set ports [$inst getName] $inst }
 }
-fence east_end [list [east_end_x] 0 $die_width $die_height] [dict values $ports]
+fence east_end [list [expr {[east_end_x] + $east_gap}] 0 $die_width $die_height] [dict values $ports]
 
 # test data register
 # The TDR stands at the west end beside the TAP pins. Its paths have 20 ns,
@@ -156,7 +158,7 @@ foreach inst [$block getInsts] {
     set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
 }
 set bands [list [expr {round(($bottom + $sram_bottom) / 2 * $dbu)}] [expr {round(($sram_top + $top) / 2 * $dbu)}]]
-set east_x [expr {round([east_end_x] * $dbu)}]
+set east_x [expr {round(([east_end_x] + $east_gap) * $dbu)}]
 set drop_offset [expr {round($drop_offset * $dbu)}]
 proc trunk_buffer {master name source x y} {
     set buffer [odb::dbInst_create $::block $master $name]

@@ -70,6 +70,8 @@ set west_end 24.0
 # the bump pitch, and every copy then sees the same bumps. The east end, at
 # least this wide, takes what the rounding adds.
 set east_end 30.0
+# free strip between the last partition column and the east fence
+set east_gap 15.0
 set channel 8.0
 set spine 150.0
 # Port buffers and tile-side wiring sit in a strip of rows between each
@@ -180,6 +182,17 @@ proc free_scan_controls {{parasitics placement}} {
     estimate_parasitics -$parasitics
 }
 
+# Every input's minimum budget is 0, the specification's limit. Repair times
+# both corners in one session, where the port budgets share one reference
+# register, and it read the broadcast inputs' hold 22 ps better at FF than
+# sign-off does with FF alone. For hold repair the core_clk inputs are
+# therefore held to a minimum delay this far under 0.
+set input_hold_allowance 25
+proc hold_inputs_early {} {
+    set inputs [get_ports -filter "direction == input" {xchg_in* tile_* sync_* scan_in* core_rst_n}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::input_hold_allowance}] $inputs
+}
+
 # Behind the tree, repair may size the scan flops, as in the partition.
 set repair_dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] SDFL*]
 
@@ -202,9 +215,20 @@ set clock_west_lead 40
 # leaves, so electrical repair aims 10% under it.
 set slew_margin 10
 set setup_margin 10
-# Hold keeps a margin because extraction read hold up to 16 ps worse than
-# the global routes did.
-set hold_margin 20
+# Hold is repaired behind the tree without a margin, and again on the
+# global routes with one, because extraction read hold up to 16 ps worse
+# than the global routes did. A margin in both rounds stacked two layers of
+# hold buffers on the AXI writes into the core side, which then missed setup.
+set tree_hold_margin 0
+set hold_margin 10
+
+# long-wire slew repair on the global routes
+# Wires of at least this length whose slew reaches the share of the kit's
+# 320 ps limit get one buffer halfway.
+set slew_split_buffer BUFx8_ASAP7_75t_L
+set slew_split_length 60.0
+set slew_split_share 0.6
+set max_slew 320.0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
