@@ -139,3 +139,12 @@ check-utilization:
 check-slvt:
 	@CHECK_PART_NETLIST=$(CHECK_PART_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) tclsh checks/slvt_share.tcl \
 	  | grep '^check: FAIL\|^FIGURE'; exit $${PIPESTATUS[0]}
+
+# IR-drop maps of the unit from the sign-off run's per-pin voltages
+# The colour scale tops out at the top's 1.8% budget.
+IR_RUN ?= $(BUILD)/signoff/xru_top/ir
+.PHONY: ir-maps
+ir-maps:
+	$(call check_inputs,$(IR_RUN)/VDD.voltage.csv $(IR_RUN)/VSS.voltage.csv)
+	python3 checks/ir_map.py $(IR_RUN)/VDD.voltage.csv runs/xru_top_ir_VDD.png --supply 0.7 --scale 1.8
+	python3 checks/ir_map.py $(IR_RUN)/VSS.voltage.csv runs/xru_top_ir_VSS.png --supply 0.7 --ground --scale 1.8

@@ -360,19 +360,31 @@ The design is full scan with mux-D flops, which the flow swaps in after the
 floorplan and stitches by location after a first global placement. Each
 partition has 16 chains and the top has 16 of its own. Unit chain ``i`` runs
 through the top's chain ``i`` and then chain ``i`` of partitions 0 to 7 in
-turn, about 2,900 flops long (estimate), which takes about 29 us per load at
-100 MHz.
+turn, about 3,200 flops long, which takes about 32 us per load at 100 MHz.
+The TDR's 32 flops on ``tck`` stay off the chains, because the TDR is itself a
+shift register between ``tap_tdi`` and ``tap_tdo`` and is tested through the
+TAP.
+
+The scan flop's Liberty times SI whatever SE holds, so every hop of a chain is
+also a mission-mode path of one core period, and a chain may not cross the
+unit in one hop. Each top chain therefore starts at its ``scan_in`` pin and
+ends at partition 0's pins, both at the west end. The spine's ``core_clk``
+flops are cut by height into 32 strips and the east end's into 16 slices, and
+chain ``i`` runs east along strip ``2i``, snakes through east slice ``i`` and
+comes back west along strip ``2i + 1``. The last chain ends with the 66
+``axi_clk`` flops of the register file.
 
 A lock-up latch (``DLLx1``, transparent while its clock is low, clocked by the
-launching domain) is placed wherever a chain passes from a flop on one clock
-port to a flop on another. Every join from the top's chain into partition 0
-gets one as well, since the stitcher may end the top's chain on any of its
-three clocks. The next flop then sees a new bit only after the launching clock
-falls, so such a crossing keeps about half the 10 ns shift period for setup and
-hold. The shift constraints still time these crossings with the 100 ps port
-skew that integration allows in shift mode, added to the uncertainty between
-the shift clocks. Chains between partitions stay on ``core_clk`` and are timed
-like any other path of the top.
+launching flop's clock net) is placed wherever a chain passes from a flop on
+one clock port to a flop on another, and before the join into partition 0 when
+the chain does not end on ``core_clk``. The next flop then sees a new bit only
+after the launching clock falls, so such a crossing keeps about half the 10 ns
+shift period for setup and hold. With the order above, the top has two: one
+from ``core_clk`` to ``axi_clk`` and one from ``axi_clk`` into partition 0.
+Chains between partitions stay on ``core_clk`` and are timed like any other
+path of the top. The scan shift check runs ``core_clk`` 100 ps after
+``axi_clk``, the skew that integration allows between clock ports in shift
+mode.
 
 Floorplan
 ---------
@@ -584,7 +596,7 @@ Measured sizes
 --------------
 
 The first synthesis and placement replaced the estimates below. Cell counts
-are gatesyn's netlists at SS with registers kept (``make part-synth``,
+are the synthesized netlists at SS with registers kept (``make part-synth``,
 ``make top-synth``), the outlines are the floorplan scripts' results, and the
 figures come from commit ``a4942b7``. The clock figures come from the routed
 top of commit ``c968929``.

@@ -95,6 +95,11 @@ names = ["axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "ax
     "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "no writable field lies above bit 15, and counters clear on any write whatever its data and strobes (interface specification, Register file)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches (DLLx1) where a scan chain changes clock and before an axi_clk join into partition 0 (plan, Scan)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
