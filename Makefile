@@ -3,6 +3,7 @@
 # make ci        what every landing must pass
 # make model     replay protocol models (outside CI)
 # make signoff   every level from a clean checkout, then sign-off
+# make handoff   the views that chip integration takes
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
@@ -27,6 +28,18 @@ signoff-early-checks:
 
 .PHONY: ci
 ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early top-check-floorplan
+
+# hand-off views of the unit and its partition in one folder
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: top-final top-abstract part-abstract
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/xru_top/final/xru_top.gds $(BUILD)/xru_top/final/xru_top.v $(BUILD)/xru_top/final/xru_top.spef $(HANDOFF)/
+	cp $(BUILD)/xru_top/abstract/xru_top.lef $(BUILD)/xru_top/abstract/xru_top_*.lib $(HANDOFF)/
+	cp $(BUILD)/xru_part/final/xru_part.gds $(BUILD)/xru_part/final/xru_part.v $(BUILD)/xru_part/final/xru_part.spef $(HANDOFF)/
+	cp $(BUILD)/xru_part/abstract/xru_part.lef $(BUILD)/xru_part/abstract/xru_part_*.lib $(HANDOFF)/
+	cp constraints/xru_top_func.sdc constraints/xru_top_shift.sdc constraints/xru_top_bist.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # every level from a clean checkout to GDS, the sign-off command on each
 # (one whole run at a time), then the project's own checks

@@ -339,9 +339,9 @@ if {[llength $wrong]} {
 
 # scan
 # Every flop but the TDR's is a scan flop on exactly one of the 16 chains.
-# Chain i runs from scan_in[i] to partition 0's scan_in[i] pin, and a lock-up
-# latch on the launching flop's clock stands wherever the chain changes clock
-# and before a join that does not come from core_clk.
+# Top chain i runs from the last partition's scan_out[i] pin to the unit's
+# scan_out[i], and a lock-up latch on the launching flop's clock stands
+# wherever the chain changes clock. Partition 0 still takes scan_in[i].
 set scan_flops {}
 set plain {}
 foreach inst [$block getInsts] {
@@ -355,12 +355,15 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} { fail "scan: [llength $plain] flops outside the TDR without scan, such as [lrange $plain 0 4]" }
 
 # The loads of a net through buffers and inverters: scan flops on PIN,
-# lock-up latches and partition 0's scan inputs.
+# lock-up latches, partitions' scan inputs and the unit's scan outputs.
 proc scan_loads {net pin} {
     set found {}
     set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -374,8 +377,8 @@ proc scan_loads {net pin} {
                 lappend found [list flop $inst]
             } elseif {[string match DLL* $master] && $mterm eq "D"} {
                 lappend found [list latch $inst]
-            } elseif {[$inst getName] eq "u_part0" && [string match scan_in* $mterm]} {
-                lappend found [list join $mterm]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $mterm]} {
+                lappend found [list partition "[$inst getName]/$mterm"]
             }
         }
     }
@@ -385,9 +388,13 @@ proc scan_loads {net pin} {
 set lengths {}
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set start [$block findBTerm "scan_in\[$chain\]"]
-    if {$start eq "NULL" || [$start getNet] eq "NULL"} { fail "scan: scan_in\[$chain\] is open"; continue }
-    set net [$start getNet]
+    set net ""
+    foreach part $parts {
+        set out [[$part findITerm "scan_out\[$chain\]"] getNet]
+        if {$out eq "NULL"} continue
+        if {![llength [lsearch -all -index 0 [scan_loads $out SI] partition]]} { set net $out }
+    }
+    if {$net eq ""} { fail "scan: no partition's scan_out\[$chain\] leaves the partitions"; continue }
     set length 0
     set clock ""
     set held ""
@@ -412,12 +419,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             incr length
             set net [[$target findITerm QN] getNet]
             if {$net eq "NULL"} { set ended "an open QN at $name" }
-        } else {
-            if {$clock ne $clock_port && $held ne $clock} { set ended "a join from $clock without a lock-up latch"; break }
+        } elseif {$kind eq "port"} {
             set ended $target
+        } else {
+            set ended "partition pin $target"
         }
     }
-    if {$ended ne "scan_in\[$chain\]"} { fail "scan: chain $chain ends in $ended after $length flops" }
+    if {$ended ne "scan_out\[$chain\]"} { fail "scan: chain $chain ends in $ended after $length flops" }
     lappend lengths $length
 }
 set enabled [llength [scan_loads [[$block findBTerm scan_en] getNet] SE]]

@@ -23,7 +23,7 @@ TOP_BIST_SDC := constraints/xru_top_bist.sdc
 TOP_SETTINGS := flow/top_settings.tcl
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-tap top-scan top-place top-picture top-congestion top-early top-check-floorplan \
-    top-cts top-global-route top-route top-final top-gds top-route-picture top-signoff top-clean
+    top-cts top-global-route top-route top-eco top-final top-gds top-route-picture top-signoff top-clean
 top-synth: $(T)/synth/netlist.v
 top-floorplan: $(T)/floorplan/floorplan.odb
 top-pins: $(T)/pins/pins.odb
@@ -38,6 +38,7 @@ top-check-floorplan: $(T)/check/passed
 top-cts: $(T)/cts/cts.odb
 top-global-route: $(T)/global_route/global_route.odb
 top-route: $(T)/route/route.odb
+top-eco: $(T)/eco/eco.odb
 top-final: $(T)/final/report/figures.txt top-gds
 top-gds: $(T)/final/$(TOP).gds
 top-route-picture: $(T)/$(TOP)_routed.png
@@ -165,9 +166,17 @@ $(T)/route/route.odb: $(T)/route/inputs.sha
 	$(call layout,flow/top_route.tcl,$(T)/route/route.log)
 	@grep "Number of violations" $(T)/route/route.log | tail -1
 
+# setup repair on the extracted routes by Vt swaps
+$(T)/eco/inputs.sha: $(T)/route/route.odb FORCE
+	$(call stamp,$@,$(T)/route/route.odb $(T)/synth/synth.sdc $(PART_LIB_SLOW) flow/top_eco.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+
+$(T)/eco/eco.odb: $(T)/eco/inputs.sha
+	$(call layout,flow/top_eco.tcl,$(T)/eco/eco.log)
+	@grep "^eco:" $(T)/eco/eco.log
+
 # fill, DEF, netlist, parasitics and route checks
-$(T)/final/inputs.sha: $(T)/route/route.odb FORCE
-	$(call stamp,$@,$(T)/route/route.odb flow/top_final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+$(T)/final/inputs.sha: $(T)/eco/eco.odb FORCE
+	$(call stamp,$@,$(T)/eco/eco.odb flow/top_final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/final/report/layout.txt: $(T)/final/inputs.sha
 	$(call layout,flow/top_final.tcl,$(T)/final/final.log)
@@ -191,6 +200,24 @@ $(T)/final/$(TOP).gds: $(T)/final/report/layout.txt $(TOP_PART_GDS) flow/top_gds
 # routed layout picture
 $(T)/$(TOP)_routed.png: $(T)/final/report/layout.txt flow/top_route_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top_route_picture.tcl > $(T)/final/picture.log 2>&1 || { tail -20 $(T)/final/picture.log; exit 1; }
+
+# Abstract: each corner in a session of its own, from an SDC without the
+# set_driving_cell lines, on the routed and extracted top.
+TOP_CORNERS := SS TT FF
+.PHONY: top-abstract
+top-abstract: $(foreach corner,$(TOP_CORNERS),$(T)/abstract/$(TOP)_$(corner).lib) $(T)/abstract/$(TOP).lef
+
+$(T)/abstract/view.sdc: $(T)/synth/synth.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(T)/abstract/inputs.sha: $(T)/final/report/layout.txt $(T)/abstract/view.sdc $(TOP_PART_LIBS) FORCE
+	$(call stamp,$@,$(T)/final/$(TOP).odb $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) flow/top_abstract.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+
+$(T)/abstract/$(TOP)_%.lib: $(T)/abstract/inputs.sha
+	$(call layout,flow/top_abstract.tcl,$(T)/abstract/$*.log,ABSTRACT_CORNER=$*)
+
+$(T)/abstract/$(TOP).lef: $(T)/abstract/$(TOP)_SS.lib
 
 # The whole sign-off run; only one may run on the machine at a time.
 TOP_SIGNOFF_FLAGS ?=

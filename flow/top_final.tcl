@@ -5,7 +5,7 @@ set out $build/final
 file mkdir $out/report
 
 read_views
-read_db $build/route/route.odb
+read_db $build/eco/eco.odb
 
 # fill
 filler_placement $fill_cells

@@ -82,7 +82,7 @@ foreach name [dict keys $nets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
-    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]] || [$net isDoNotTouch]} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]] / [llength $loads]}]
     set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]] / [llength $loads]}]

@@ -185,9 +185,27 @@ foreach net [$block getNets] {
     }
     if {[dict size $taps] != 4} continue
     regsub -all {[^A-Za-z0-9_]} [$net getName] _ stem
+    # Synthesis drives each bit from the register through an inverter, which
+    # the first placement left out in the spine among the partition pins. It
+    # joins the east fence at its register, so the bit does not run out to
+    # it and back before the trunk starts.
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver_y [lindex [$iterm getAvgXY] 2] }
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    set register ""
+    if {![[$driver getMaster] isSequential]} {
+        foreach iterm [$driver getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] isSequential]} { set register [$other getInst] }
+            }
+        }
+    }
+    if {$register ne ""} {
+        $driver setLocation {*}[$register getLocation]
+        if {[$driver getGroup] eq "NULL"} { [$block findGroup east_end] addInst $driver }
+    }
+    set driver_y [lindex [$driver getLocation] 1]
     set trunk_y [lindex $bands [expr {$driver_y > $middle * $dbu}]]
     set source [trunk_buffer $trunk_master ${stem}_trunk_east $net $east_x [expr {round($driver_y)}]]
     set last_x $east_x
@@ -220,17 +238,22 @@ global_placement -timing_driven -routability_driven -density $place_density
 dict for {name spot} $spots { [$block findInst $name] setLocation {*}$spot }
 
 # scan chains
+# Unit chain i runs through chain i of the eight partitions and then through
+# the top's chain i to scan_out[i], so that partition 0's scan inputs stay on
+# the scan_in pins, as in the RTL, and only the unit's scan outputs change.
 # The timer checks every SI path in mission mode too, since the scan flop's
 # Liberty has no condition on SE, so a chain may not cross the unit in one
-# hop. Each chain starts at its scan_in pin and ends at partition 0's pins,
-# both at the west end. The core_clk registers of the spine are cut by height
-# into 32 strips and those of the east end into 16 slices. Chain i runs east
-# along strip 2i, snakes through east slice i along the fence, and comes back
-# west along strip 2i + 1. The last chain ends with the axi_clk registers of
-# the register file, at the west end. A lock-up latch on the launching
-# register's clock net closes a run wherever the chain passes to another
-# clock, including the join into partition 0, so the next register may be
-# clocked up to half a shift period late.
+# hop. Each top chain starts at the last partition's scan output and ends at
+# its scan_out pin, both at the west end. The core_clk registers of the spine
+# are cut by height into 32 strips and those of the east end into 16 slices.
+# Chain i runs east along strip 2i, snakes through east slice i along the
+# fence, and comes back west along strip 2i + 1. The last chain takes the
+# axi_clk registers of the register file near its west end, ahead of its last
+# eight core_clk flops, because a chain ending on axi_clk would give scan_out
+# half a core period in mission mode. A lock-up latch on
+# the launching register's clock net closes a run wherever the chain passes
+# to another clock, so the next register may be clocked up to half a shift
+# period late.
 set east_edge [expr {round([east_end_x] * $dbu)}]
 set groups [dict create east {} spine {} axi {}]
 foreach inst [$block getInsts] {
@@ -270,11 +293,11 @@ set segments {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set out [lsort -integer -index 0 [lindex $spine_strips [expr {2 * $chain}]]]
     set back [lsort -decreasing -integer -index 0 [lindex $spine_strips [expr {2 * $chain + 1}]]]
-    set segment [concat $out [snake [lindex $east_slices $chain]] $back]
     if {$chain == $scan_chains - 1} {
-        lappend segment {*}[lsort -decreasing -integer -index 0 [dict get $groups axi]]
+        set axi [lsort -decreasing -integer -index 0 [dict get $groups axi]]
+        set back [concat [lrange $back 0 end-8] $axi [lrange $back end-7 end]]
     }
-    lappend segments $segment
+    lappend segments [concat $out [snake [lindex $east_slices $chain]] $back]
 }
 set lockup [[ord::get_db] findMaster $lockup_master]
 
@@ -300,10 +323,27 @@ proc flop_output {flop} {
 
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set join [[$block findInst u_part0] findITerm "scan_in\[$chain\]"]
-    set source [$join getNet]
-    if {$source eq "NULL"} { error "scan: u_part0/scan_in\[$chain\] is not driven" }
-    $join disconnect
+    # The buffers toward scan_out[i] take the top's chain in place of the
+    # last partition's scan output, which now feeds the chain's first flop.
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set source ""
+    for {set depth 0} {$depth < 8 && $source eq ""} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            set source $net
+        } elseif {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    if {$source eq ""} { error "scan: scan_out\[$chain\] is not driven by a partition through buffers" }
+    set tail [lmap iterm [$source getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    foreach iterm $tail { $iterm disconnect }
     set segment [lindex $segments $chain]
     set previous ""
     foreach entry $segment {
@@ -317,13 +357,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         [$flop findITerm SI] connect $source
         set previous $entry
     }
-    if {[lindex $previous 3] ne $clock_port} {
-        set source [lockup_after [lindex $previous 2] scan_lockup_$latches]
-        incr latches
-    } else {
-        set source [flop_output [lindex $previous 2]]
-    }
-    $join connect $source
+    set last [flop_output [lindex $previous 2]]
+    foreach iterm $tail { $iterm connect $last }
     puts "scan: top chain $chain has [llength $segment] flops"
 }
 puts "scan: $latches lock-up latches"

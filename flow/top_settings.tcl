@@ -214,7 +214,7 @@ set clock_west_lead 40
 # Routed slews came out up to 1% over the 320 ps limit on the scan enable's
 # leaves, so electrical repair aims 10% under it.
 set slew_margin 10
-set setup_margin 10
+set setup_margin 25
 # Hold is repaired behind the tree without a margin, and again on the
 # global routes with one, because extraction read hold up to 16 ps worse
 # than the global routes did. A margin in both rounds stacked two layers of
@@ -227,8 +227,14 @@ set hold_margin 10
 # 320 ps limit get one buffer halfway.
 set slew_split_buffer BUFx8_ASAP7_75t_L
 set slew_split_length 60.0
-set slew_split_share 0.6
+set slew_split_share 0.45
 set max_slew 320.0
+
+# routed setup repair
+# Paths within this margin of missing setup at SS on the extracted routes get
+# their RVT cells swapped to LVT, for at most this many rounds.
+set eco_setup_margin 5
+set eco_rounds 4
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
