@@ -21,69 +21,62 @@ and given to the same targets through these variables.
 Results
 -------
 
-The figures below come from the routed partition of run ``part_route_final``
-(commit ``b04a0c3``) and the first routed top (96,776 cells, no DRC
-violation), whose scripts were not yet committed. ``make own-checks`` took
-under a minute on four threads.
+The figures below come from the routed partition of run ``part_route_second``
+(commit ``0ec4285``) and the routed top of run ``top_route_eco`` (commit
+``2106ac7``, no route violation). ``make own-checks`` took under two minutes
+on four threads, and every check passed.
 
 =================  ===========================  ===============  ========
 Target             Figure                       Limit            Measured
 =================  ===========================  ===============  ========
 check-scan-shift   scan_chain_flops, partition  every scan flop  5,725
-check-scan-shift   scan_chain_flops, unit       every scan flop  45,800
+check-scan-shift   scan_chain_flops, unit       every scan flop  50,811
 check-scan-shift   scan_broken_chains           0                0
 check-four-state   four_state_unknown_samples   0                0
-check-flat-timing  flat_setup_inside_SS_ps      0 or more        32.8
-check-flat-timing  flat_setup_crossing_SS_ps    0 or more        -234.1
-check-flat-timing  flat_setup_top_SS_ps         0 or more        -74.4
-check-flat-timing  flat_hold_inside_FF_ps       0 or more        8.9
-check-flat-timing  flat_hold_crossing_FF_ps     0 or more        6.7
-check-flat-timing  flat_hold_top_FF_ps          0 or more        7.4
-check-skew         clock_spine_spread_SS_ps     60 or less       22.4
-check-skew         clock_spine_spread_FF_ps     60 or less       30.6
-check-skew         clock_insertion_max_SS_ps    none             457.9
-check-skew         clock_insertion_max_FF_ps    none             318.4
-check-utilization  partition_utilization_pct    52 to 56         59.8
+check-flat-timing  flat_setup_inside_SS_ps      0 or more        71.0
+check-flat-timing  flat_setup_crossing_SS_ps    0 or more        21.5
+check-flat-timing  flat_setup_top_SS_ps         0 or more        19.6
+check-flat-timing  flat_setup_unit_SS_ps        0 or more        19.6
+check-flat-timing  flat_hold_inside_FF_ps       0 or more        8.7
+check-flat-timing  flat_hold_crossing_FF_ps     0 or more        12.7
+check-flat-timing  flat_hold_top_FF_ps          0 or more        6.7
+check-skew         clock_spine_spread_SS_ps     60 or less       32.7
+check-skew         clock_spine_spread_FF_ps     60 or less       0.6
+check-skew         clock_insertion_max_SS_ps    none             482.9
+check-skew         clock_insertion_max_FF_ps    none             301.5
+check-utilization  partition_utilization_pct    52 to 56         55.5
 check-utilization  channel_width_max_um         10 or less       8.01
 check-slvt         slvt_share_unit_pct          28 or less       0.0
 =================  ===========================  ===============  ========
 
-Two checks fail. Flat setup at SS misses by 234 ps, on the broadcast from the
-east-end registers (``u_xchg.xchg_broadcast``) to the capture registers of
-the west partitions (``u_part4`` and ``u_part0``). The top's own timing on
-the partition's timing view gives the same figure (-234.0 ps), so the views
-and the flat netlist agree there. The worst path of the top alone is -74.4
-ps. Setup at FF and hold at both corners are met.
-
-The partition is 5.8 points over its utilization target. The floorplan sized
-the core for 54% with 6% of the synthesized area kept for repair, and the
-tree, hold buffers and timing repair then added about 500 um2, or 20% of the
-synthesized area, so the outline is smaller than the target asks for. The
-placed partition was at 52.6%.
-
-Note that the routed top holds 5,043 plain flops and no scan flop, so its own
-16 chains are not built yet and the unit chains run through the eight
-partitions alone. The scan check passes on that, because it counts only scan
-flops.
+The earlier routed runs failed two of these. Flat setup at SS missed by up to
+234 ps on the broadcast into partitions 0 and 4, which the partition's hold
+buffers on ``xchg_in`` caused, and the partition sat at 59.8% utilization for
+the same reason (runs/part_route_second.rst). The utilization check reads
+55.5% where the flow's own figure is 55.1%, because it counts tap cells.
 
 Scan shift
 ----------
 
 ``checks/scan_shift_tb.sv`` holds ``scan_en`` and ``scan_mode`` at 1, runs
-every clock port from one 100 MHz clock, and shifts a random pattern of its
-own into each of the 16 chains for twice the balanced chain length (1,432
-cycles for the partition, 11,452 for the unit). It then searches, for each
-chain, the delay at which ``scan_out`` repeats that chain's own pattern. Every
-SDFH has only ``QN``, so a chain of ``n`` flops gives its input back ``n``
-cycles later, inverted when ``n`` is odd, and the bench only accepts that
-polarity. The check fails when a chain returns no pattern, returns another
-chain's pattern, or when the chain lengths do not add up to the SDFH and SDFL
-flops in the netlists.
+the clock ports from one 100 MHz clock, and shifts a random pattern of its own
+into each of the 16 chains for twice the balanced chain length (1,432 cycles
+for the partition, 12,704 for the unit). It then searches, for each chain, the
+delay at which ``scan_out`` repeats that chain's own pattern. Every SDFH has
+only ``QN``, so a chain of ``n`` flops gives its input back ``n`` cycles later,
+inverted when ``n`` is odd, and the bench only accepts that polarity. A
+lock-up latch passes its input on while its clock is low and adds neither a
+cycle nor an inversion. The check fails when a chain returns no pattern,
+returns another chain's pattern, or when the chain lengths do not add up to
+the SDFH and SDFL flops in the netlists.
 
 It runs on the partition's routed netlist (``check-scan-shift-part``) and on
 the top's routed netlist over eight copies of it (``check-scan-shift-unit``).
+For the unit, ``core_clk`` comes 100 ps after ``axi_clk`` and ``tck``, the skew
+that integration allows between clock ports in shift mode, so a chain that
+passes from ``axi_clk`` to ``core_clk`` without its lock-up latch loses a bit.
 Each partition chain is 358 flops long (chain 15 is 355), and each unit chain
-2,864 (chain 15 is 2,840).
+3,175 (chain 15, which also holds the 66 ``axi_clk`` flops, is 3,186).
 
 The cells simulate from the kit's Verilog models for the logic cells, with
 specify blocks removed. The kit's flop, latch and clock gate models take
@@ -96,7 +89,17 @@ SL) under ``build/checks/cells``.
 It was seen to fail on two copies of the partition netlist. With the inputs
 of chains 3 and 5 swapped at their port buffers, it reported that chain 3
 carries the pattern of ``scan_in[5]`` and chain 5 that of ``scan_in[3]``. With
-one flop's ``SI`` tied to 0, chain 11 gave back no pattern.
+one flop's ``SI`` tied to 0, chain 11 gave back no pattern. On a copy of the
+routed top in which chain 15's lock-up latch from ``axi_clk`` back to
+``core_clk`` is a buffer, chain 15 gave back no pattern within 6,352 flops.
+
+The floorplan check that CI runs on the placed top traces the same chains in
+the layout: every flop but the TDR's is an SDFH on exactly one chain from the
+last partition's ``scan_out[i]`` to the unit's ``scan_out[i]``, every change of
+clock passes a lock-up latch on the launching clock, and ``scan_en`` reaches
+every ``SE``. On a copy of the placed DEF with that latch taken out it failed
+with "chain 15 ends in a change from axi_clk to core_clk ... without a
+lock-up latch".
 
 Four-state reset
 ----------------
@@ -162,8 +165,8 @@ exchange port registers, ``u_xchg``), and the figures
 registers) and ``clock_spine_spread`` for each corner. The spread is the
 difference between the mean arrivals at the two ends of the spine, and must
 be 60 ps or less at SS and at FF. On the routed unit the west end's mean is
-400.6 ps and the east bank's 422.9 ps at SS (252.2 and 282.8 ps at FF), and
-the arrivals over all registers span 83.4 ps at SS and 84.3 ps at FF. It was
+464.5 ps and the east bank's 431.7 ps at SS (287.2 and 286.6 ps at FF), and
+the arrivals over all registers span 77.3 ps at SS and 41.5 ps at FF. It was
 seen to fail on a copy of the top's constraints that sets the 65 clock
 buffers driving the east bank to 80 ps each, which gave a spread of 77.4 ps
 at SS and 97.4 ps at FF.
@@ -176,12 +179,12 @@ area of every cell except fill and decap cells (tap cells included, because
 they take sites in every row) by the core area. The target is 54%, with a
 tolerance of 2 points either side. The tree, hold buffers and timing repair
 add cells after the outline is fixed, and ordinary flow settings such as port
-budgets and hold margins move the routed figure by more than a point (58.7
-to 59.9% over the routed runs of this outline), so a tighter tolerance would
-judge the settings rather than the outline. A partition further above the
-target holds more than its outline was sized for, and one further below
-carries unused area in every one of its 640 copies. The placed partition
-passed at 52.6%, and the routed one fails at 59.8%.
+budgets and hold margins move the routed figure by more than a point, so a
+tighter tolerance would judge the settings rather than the outline. A
+partition further above the target holds more than its outline was sized
+for, and one further below carries unused area in every one of its 640
+copies. The routed partition passes at 55.5%, and an earlier one failed at
+59.8%.
 
 ``checks/channels.tcl`` reads the top's DEF with the partition's abstract,
 sorts the eight partitions into their two rows and measures each gap between
@@ -196,7 +199,7 @@ SLVT share
 flavour, leaving out tap, fill and decap cells and the macros, and reports
 the share of SLVT cells (names ending in ``_SL``) for the partition, the top
 and the unit (eight partitions and the top). Each must be 28% or less. Neither
-level uses SLVT cells, and the unit's 251,544 cells are 78% RVT and 22% LVT.
+level uses SLVT cells, and the unit's 205,373 cells are 78% RVT and 22% LVT.
 It was seen to fail on a copy of the partition netlist with every RVT buffer
 renamed to SLVT, which gave 30.4%.
 
@@ -206,3 +209,12 @@ Clock-pin slew
 No constraint file in ``constraints/`` limits the slew on clock paths
 (``set_max_transition -clock_path``), so there is no script for it. Sign-off
 holds clock pins to its own 60 ps limit at the typical corner.
+
+IR-drop maps
+------------
+
+``make ir-maps`` draws the top's static drop per rail from the per-pin
+voltages of the last whole sign-off run (``checks/ir_map.py``, 2 um pixels,
+the colour scale ending at the top's 1.8% budget) into
+``runs/xru_top_ir_VDD.png`` and ``runs/xru_top_ir_VSS.png``. It judges
+nothing, and it stops with an error on a missing or empty voltage file.

@@ -97,11 +97,13 @@ First review
        about 480 um apart, about 240 ps of arrival difference at SS and 150 ps
        at FF, since wire delay does not shrink at the fast corner.
      - serious
-     - The clock runs unbranched to a root at the centre of the spine, and a
-       tree matched in wire length feeds both ends, with 60 ps of spread
-       budgeted at both corners.
-     - the routed top's clock report and ``make check-skew``: 24.1 ps at SS
-       and 8.0 ps at FF between the spine's ends
+     - The tree's first levels run along the spine as a chain of large
+       buffers, the partition clock pins get delay buffers for their own
+       insertion, and 60 ps of spread is budgeted at both corners. The plan's
+       root at the spine's centre was not built, since the tree builder grows
+       the tree from the pin.
+     - the routed top's clock report and ``make check-skew``: 28.0 ps at SS
+       and 4.4 ps at FF between the spine's ends
      - closed
    * - 9. A hold-0 word could collide unseen with a slot falling due. Word A
        taken in cycle 10 with hold 7 and word B taken in cycle 17 with hold 0

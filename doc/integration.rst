@@ -1,7 +1,7 @@
 Ocarina-XRU integration notes
 =============================
 
-The XRU is a hard block of about 630 x 235 um (estimate), and the chip places
+The XRU is a hard block of 650 x 250 um, and the chip places
 80 of them along the exchange, one for every sixteen compute tiles. Its
 exchange and sync pins are on the east edge, its tile pins on the north and
 south edges straight over the partition that serves them, and its register,
@@ -31,12 +31,12 @@ Port budgets count from the mean clock arrival at the unit's port registers,
 which is also how sign-off checks them. The insertion delay inside the unit is
 therefore not part of any budget, and the chip's clock tree must balance it, so
 that the chip's own registers on these paths see the unit's registers on the
-same edge. The unit's ``core_clk`` insertion delay is about 550 ps at the slow
-corner (estimate). At the fast corner it is smaller, though by less than the
-cell delays, because wire delay does not shrink there. Both figures are
-measured after clock tree synthesis and entered in the Ocarina-XRU design
-plan, section Measured sizes. The ``axi_clk`` tree is built to the same
-insertion delay as ``core_clk``.
+same edge. On the routed unit (commit ``2106ac7``) the mean ``core_clk``
+arrival at the top's registers is 432 ps at SS and 282 ps at FF. The fast
+corner's figure shrinks less than the cell delays do, because wire delay does
+not shrink there. The ``axi_clk`` tree gets delay buffers at its root to meet
+the same mean arrival at SS. The unit's timing views (``make handoff``) carry
+these latencies.
 
 The registers behind the ports sit next to their pins. The exchange and sync
 registers are at the east end, the tile ports are registered in the
@@ -62,13 +62,13 @@ Scan shift
 
 In shift mode every clock port runs as its own 10 ns clock, with ``scan_en``
 and ``scan_mode`` at 1. The unit has 16 chains from ``scan_in[i]`` to
-``scan_out[i]``, each about 2,900 flops long (estimate). A chain that passes
-from one clock port to another goes through a lock-up latch, and so does every
-join from the top into the partitions, so the crossings do not depend on the
+``scan_out[i]``, 3,175 flops long (chain 15 is 3,186), through the eight
+partitions and then the top. A chain that passes from one clock port to
+another goes through a lock-up latch, so the crossings do not depend on the
 clock ports being aligned. The chip must still keep the skew between the
-``core_clk``, ``axi_clk`` and ``tck`` ports within 100 ps in shift mode, which
-is the figure that the shift constraints time the crossings with. The scan
-ports keep the tile budget of 377 ps against ``core_clk``.
+``core_clk``, ``axi_clk`` and ``tck`` ports within 100 ps in shift mode. The
+scan ports keep the tile budget of 377 ps against ``core_clk``. The test data
+register is not on the chains, and is tested through the TAP.
 
 Resets
 ------
@@ -142,7 +142,12 @@ Power
 -----
 
 The unit is fed from a bump array at 50 um pitch over its whole area,
-alternating VDD and VSS, through M9 and M8. Static IR drop inside the unit is
+alternating VDD and VSS, through M9 and M8. The unit's outline is a multiple
+of the bump pitch, so that every copy sees the same bumps, and the analysis
+assumes the grid's first bump, a VDD one, 25 um from the unit's lower-left
+corner in both directions, with a 16 um pad that feeds every M9 strap of its
+net under it. The M8 and M9 straps come in VDD and VSS pairs every 6.25 um,
+one pair centred on each bump row and column. Static IR drop inside the unit is
 limited to 3% per rail at 1.25 times the power-virus power, which is 2.4% at
 the virus power. The partition takes 0.6% of that, from its M6 supply pins to
 its cells, and the top takes 1.8%, from the bumps to the partition pins and its

@@ -306,13 +306,18 @@ test in mission mode.
 Clocks and resets
 -----------------
 
-The core clock enters at the west edge and runs unbranched to a root at the
-centre of the spine. From there a tree matched in wire length, not only in
-buffer count, feeds the eight partition clock pins, the four SRAM pairs and the
-east-end register bank. ASAP7 has one RC set, so wire delay does not shrink at
-the fast corner, and only a tree matched in wire keeps the two ends of the
-spine together at both corners. The taps to the partition pins arrive earlier
-by each partition's own insertion delay, taken from its timing views.
+The core clock enters at the west edge. The plan was an unbranched run to a
+root at the centre of the spine and a tree matched in wire length from there.
+The tree builder instead grows one tree from the pin, whose first levels run
+east along the spine as a chain of large buffers, over the partition clock
+pins, the east-end register bank and the top's other registers. The SRAM clock
+pins are taken off before the tree is built and hung on the nearest leaf that
+clocks their own collar. ASAP7 has one RC set, so wire delay does not shrink
+at the fast corner, and the spread between the spine's two ends is checked at
+both corners against its 60 ps budget. Each partition clock pin gets delay
+buffers for the gap between the top's mean arrival and the partition's own
+insertion delay, taken from its timing views, and the west column's pins come
+40 ps later still, because the broadcast to them is the top's longest path.
 
 ========  =======================  ============================================
 Clock     Root                     Reaches
@@ -323,10 +328,13 @@ axi_clk   west end                 AXI slave and its read data register
 tck       west end                 test data register
 ========  =======================  ============================================
 
-The ``axi_clk`` tree is built to the insertion delay of ``core_clk`` at the
-west end, so that the register-file crossings see only the mismatch of the two
-trees and the port skew. ``tck`` is asynchronous and its small tree is not
-balanced with the others.
+The ``axi_clk`` tree clocks only the register file at the west end and came
+out 131 ps shorter than ``core_clk``'s. Every AXI write into the core side is
+a path of half an ``axi_clk`` period, whose hold repair then took that much
+delay, so delay buffers at the ``axi_clk`` root bring its mean arrival to
+``core_clk``'s at SS. The register-file crossings then see only the mismatch
+of the two trees and the port skew. ``tck`` is asynchronous and its small tree
+is not balanced with the others.
 
 Resets are synchronous and active low, one per domain. ``core_rst_n`` is
 registered twice in the top, and the second stage feeds both the top's logic
@@ -359,30 +367,36 @@ Scan
 The design is full scan with mux-D flops, which the flow swaps in after the
 floorplan and stitches by location after a first global placement. Each
 partition has 16 chains and the top has 16 of its own. Unit chain ``i`` runs
-through the top's chain ``i`` and then chain ``i`` of partitions 0 to 7 in
-turn, about 3,200 flops long, which takes about 32 us per load at 100 MHz.
-The TDR's 32 flops on ``tck`` stay off the chains, because the TDR is itself a
-shift register between ``tap_tdi`` and ``tap_tdo`` and is tested through the
-TAP.
+through chain ``i`` of the partitions in the order 0, 1, 2, 3, 7, 6, 5, 4 and
+then through the top's chain ``i`` to ``scan_out[i]``, about 3,200 flops long,
+which takes about 32 us per load at 100 MHz. The first plan put the top's
+chain ahead of the partitions. Partition 0's scan inputs would then have come
+from top flops instead of the ``scan_in`` pins, and the equivalence proofs of
+the top, which compare every partition input with the RTL while ``scan_en`` is
+0, failed on them. With the top's chains last, only the unit's ``scan_out``
+pins change, and those are declared as added by the layout. The TDR's 32 flops
+on ``tck`` stay off the chains, because the TDR is itself a shift register
+between ``tap_tdi`` and ``tap_tdo`` and is tested through the TAP.
 
 The scan flop's Liberty times SI whatever SE holds, so every hop of a chain is
 also a mission-mode path of one core period, and a chain may not cross the
-unit in one hop. Each top chain therefore starts at its ``scan_in`` pin and
-ends at partition 0's pins, both at the west end. The spine's ``core_clk``
-flops are cut by height into 32 strips and the east end's into 16 slices, and
-chain ``i`` runs east along strip ``2i``, snakes through east slice ``i`` and
-comes back west along strip ``2i + 1``. The last chain ends with the 66
-``axi_clk`` flops of the register file.
+unit in one hop. Each top chain therefore starts at partition 4's scan output
+and ends at its ``scan_out`` pin, both at the west end. The spine's
+``core_clk`` flops are cut by height into 32 strips and the east end's into 16
+slices, and chain ``i`` runs east along strip ``2i``, snakes through east slice
+``i`` and comes back west along strip ``2i + 1``. The last chain takes the 66
+``axi_clk`` flops of the register file near its west end, ahead of its last
+eight ``core_clk`` flops, because a chain that ended on ``axi_clk`` would give
+``scan_out`` half a core period in mission mode.
 
 A lock-up latch (``DLLx1``, transparent while its clock is low, clocked by the
 launching flop's clock net) is placed wherever a chain passes from a flop on
-one clock port to a flop on another, and before the join into partition 0 when
-the chain does not end on ``core_clk``. The next flop then sees a new bit only
+one clock port to a flop on another. The next flop then sees a new bit only
 after the launching clock falls, so such a crossing keeps about half the 10 ns
-shift period for setup and hold. With the order above, the top has two: one
-from ``core_clk`` to ``axi_clk`` and one from ``axi_clk`` into partition 0.
-Chains between partitions stay on ``core_clk`` and are timed like any other
-path of the top. The scan shift check runs ``core_clk`` 100 ps after
+shift period for setup and hold. With the order above, the top has two, both
+in the last chain: one from ``core_clk`` to ``axi_clk`` and one back. Chains
+between partitions and into the top stay on ``core_clk`` and are timed like
+any other path of the top. The scan shift check runs ``core_clk`` 100 ps after
 ``axi_clk``, the skew that integration allows between clock ports in shift
 mode.
 
@@ -415,15 +429,28 @@ SRAM pin channel  8 um on each side of a pair        266 wires to the SRAM pins
 spine             150 um high                        2,450 long wires at the east
                                                      column
 west end          24 um                              register file, TDR, scan ports
-east end          30 um                              2,304 port registers and buffers
-unit              about 630 x 235 um                 the items above
+east end          at least 30 um                     2,304 port registers and buffers
+unit              about 630 x 235 um, rounded up     the items above; the chip's
+                  to the 50 um bump pitch            bump grid
 ================  =================================  ===============================
+
+The unit is repeated along the exchange, so its outline is rounded up to
+multiples of the bump pitch, and every copy then sees the same bumps. The
+width that the rounding adds goes to the east end, and the height to the
+spine. The east fence, which holds the exchange port registers and their
+buffers, starts 15 um east of the last partition column. That strip is where
+every outbound wire meets the last column's own exchange pins and where the
+broadcast trunks leave the fence, and the global route overflowed there
+without it.
 
 Partitions route M1 to M6 with their supply pins on M6, and the top routes to
 M7. M8 and M9 carry power from a bump array at 50 um pitch over the whole unit,
 alternating VDD and VSS, with M7 straps down to the partitions' M6 pins and the
-top's own grid. Inside a partition, M5 and M6 straps at 2.7 um pitch feed the
-M1 rails.
+top's own grid. M8 and M9 run as VDD and VSS pairs of 1.6 um straps every
+6.25 um, one pair centred on each bump row and column, and each bump's 16 um
+pad feeds the straps of its net under it. With one pair every 25 um on M9 the
+top's VDD drop was 4.94%. Inside a partition, M5 and M6 straps at 2.7 um pitch
+feed the M1 rails.
 
 Sizes and margins
 -----------------
@@ -528,26 +555,38 @@ and 0.19 fF per um, M6 about 12 ohm) and the slow corner's buffer tables, a
 repeated wire costs about 0.9 ps per um on M4 with ``BUFx4`` repeaters and
 about 0.5 on M6 with larger ones (estimates).
 
-==========================  =======  ==================================================
-Ports                       Outside  Basis
-==========================  =======  ==================================================
-``xchg_in``, ``ctl_*``      600 ps   port register and up to 670 um of repeated wire
-``xchg_out``, ``err_*``     600 ps   the same run back to the east end
-``cfg_*``, ``core_rst_n``   600 ps   a run of the same length from the west end
-``scan_*``                  600 ps   chains run partition to partition through the top
-``tile_*``                  425 ps   the unit's 377 ps, the top's port buffer (45 ps)
-                                     and under 10 um of wire
-``ret_*`` outputs           100 ps   SRAM setup (50 ps), 60 um of wire and the
-                                     collar's mux
-``ret_rdata``               240 ps   ``rd_out`` 218 ps after the SRAM clock, and 60 um
-==========================  =======  ==================================================
+==========================  =======  =======  ==========================================
+Ports                       Outside  Minimum  Basis
+==========================  =======  =======  ==========================================
+``xchg_in``                 700 ps   40 ps    east-end register and up to 670 um of
+                                              trunk; at least a register and a buffer
+``xchg_out``                800 ps   0 ps     the same run back to the east end
+``ctl_*``, ``err_*``        600 ps   0 ps     port register and the spine
+``cfg_*``, ``core_rst_n``   600 ps   0 ps     a run of the same length from the west end
+``scan_*``                  600 ps   0 ps     chains run partition to partition
+                                              through the top
+``tile_*``                  425 ps   -35 ps   the unit's 377 ps, the top's port buffer
+                                              (45 ps) and under 10 um of wire
+``ret_*`` outputs           100 ps   0 ps     SRAM setup (50 ps), 60 um of wire and the
+                                              collar's mux
+``ret_rdata``               240 ps   0 ps     ``rd_out`` 218 ps after the SRAM clock,
+                                              and 60 um
+==========================  =======  =======  ==========================================
 
-Inside the partition, pin to R1 has 943 - 28 - 600 = 315 ps and needs about
-100 ps (port buffer, a few microns and setup). If the top's placed timing shows
-that 600 ps is short for the longest runs, about 200 ps can move outside. The
-SRAM figures rest on the kit's abstract model, which has typical timing only,
-and are estimates. Its 50 ps hold requirement holds at the fast corner too, so
-the write register's path to the SRAM gets hold buffers.
+The first top placement timed the broadcast to partitions 0 and 4 at up to
+660 ps and the outbound run at 775 ps, so ``xchg_in`` moved from the planned
+600 ps outside to 700 ps and ``xchg_out`` to 800 ps. Inside the partition,
+pin to R1 then has 943 - 28 - 700 = 215 ps and needs about 60 ps (port buffer,
+a few microns and setup), and S2 to the pin has 115 ps, which the send
+registers' useful skew of up to 20 ps serves. The minimum delays matter for
+hold. A minimum of 0 ps on ``xchg_in`` cost three hold buffers a bit, about
+110 ps at SS, which the top's longest path could not spare. The tile inputs'
+-35 ps covers the top's tree reaching some partitions 12 ps late at FF and the
+15 ps by which the two-corner repair session reads input hold better than
+sign-off does. The SRAM figures rest on the kit's abstract model, which has
+typical timing only, and are estimates. Its 50 ps hold requirement holds at
+the fast corner too, so the write register's path to the SRAM gets hold
+buffers.
 
 Port budgets count from the mean clock arrival at the port registers, the
 sign-off convention, at both levels. The insertion delay is then not part of

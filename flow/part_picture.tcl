@@ -10,4 +10,4 @@ read_def $build/final/$design.def
 # left out.
 set options {}
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -resolution 0.05 {*}$options $build/picture/$design.png
+save_image -resolution 0.15 {*}$options $build/picture/$design.png

@@ -13,4 +13,4 @@ read_def $build/final/$design.def
 set options {}
 foreach layer {M8 M9 V7 V8} { lappend options -display_option [list Layers/$layer false] }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-save_image -resolution 0.25 {*}$options $build/${design}_routed.png
+save_image -resolution 0.5 {*}$options $build/${design}_routed.png

@@ -10,4 +10,11 @@ top_place_second,a4942b7,xru_top,place,-4.4,-27.0,-18.9,,,6857.7,44.9,collar sel
 top_route_chains,uncommitted,xru_top,final,-234.0,-122810.9,-0.4,5353,0,11301.3,47.6,repair-built broadcast chains along the spine's edges; a third of the spine's wires on M2
 top_route_trunk,uncommitted,xru_top,final,-220.8,-87680.8,-5.8,,0,8798.3,46.0,one broadcast trunk per bit in the bands beside the SRAM pairs; one buffer per column
 top_route_partition_delay,uncommitted,xru_top,final,-162.3,-29935.4,1.4,,0,8585.8,45.8,delay buffers at partition clock pins; spread 8.7 ps at SS
-top_route_first,this landing,xru_top,final,-68.3,-1751.3,10.4,1095,2,9862.2,46.7,trunk buffers every 70 um; west column 40 ps later; sign-off setup -99.4 ps and shift hold -339.8 ps; scan_en slew 3.8 ns; VDD drop 4.94%
+top_route_first,c968929,xru_top,final,-68.3,-1751.3,10.4,1095,2,9862.2,46.7,trunk buffers every 70 um; west column 40 ps later; sign-off setup -99.4 ps and shift hold -339.8 ps; scan_en slew 3.8 ns; VDD drop 4.94%
+part_route_second,0ec4285,xru_part,final,0.0,0.0,1.1,2,0,3261.1,55.1,broadcast inputs 40 ps minimum and hold repaired against each port's budget; 1361 hold buffers (3951 before); sign-off setup +22.1 ps and hold +2.2 ps; SIGNOFF PASS
+top_route_scan,fb42cf0,xru_top,final,-18.7,-44.4,-19.0,143,0,10959.5,45.3,top scan chains and lock-up latches; 650 x 250 um on the bump pitch; 6.25 um M8/M9 pairs; sign-off setup -17.4 ps and FF hold -21.8 ps; 75 slew pins; VDD 1.80% VSS 1.71%
+top_route_fenced,uncommitted,xru_top,global_route,-46.1,-160.3,-25.3,2329,,,,repair buffers inside the east fence joined it; dropped
+top_route_eco_reroute,uncommitted,xru_top,final,,,,,3231,,,repair on extracted routes and an incremental detailed route; dropped
+top_route_split,0462345,xru_top,final,2.1,0.0,6.7,1471,0,10278.4,44.9,input hold allowance; hold repaired once with margin; long wires over 60% of the slew limit split on the global routes; 0 slew pins in the flow
+top_route_inverter,uncommitted,xru_top,final,22.8,0.0,5.2,123,0,,,chains after the partitions; broadcast inverters fenced at their registers; 25 routed slew pins at a 60% split share
+top_route_eco,2106ac7,xru_top,final,19.6,0.0,6.7,128,0,10695.1,45.1,45% split share; 25 ps setup margin; one RVT register swapped to LVT on the routed database (-5.9 ps before)
