@@ -636,9 +636,9 @@ Measured sizes
 
 The first synthesis and placement replaced the estimates below. Cell counts
 are the synthesized netlists at SS with registers kept (``make part-synth``,
-``make top-synth``), the outlines are the floorplan scripts' results, and the
-figures come from commit ``a4942b7``. The clock figures come from the routed
-top of commit ``c968929``.
+``make top-synth``), and the outlines are the floorplan scripts' results. The
+synthesis figures come from commit ``a4942b7``, the routed figures from commits
+``0ec4285`` (partition) and ``2106ac7`` (top).
 
 ==========================================  ==================  ==================
 Figure                                      Plan (estimate)     Measured
@@ -647,19 +647,22 @@ partition cells at ALIGN_DEPTH 4, 8, 12     12,000, 13,000,     10,738, 11,656,
                                             14,000              12,977
 partition flops at the chosen depth         5,200               5,725
 partition cell area                         2,900 um2           2,459 um2
-top cells, without partitions               17,000              17,643
+                                                                synthesized,
+                                                                3,261 um2 routed
+top cells, without partitions               17,000              17,806
 chosen ALIGN_DEPTH                          8                   12
 partition outline                           135 x 40 um         137.43 x 45.90 um
-unit outline                                630 x 235 um        627.75 x 247.32 um
-top cells after placement                   not estimated       58,096 and 10,402
-                                                                taps
-core_clk insertion delay, slow corner       550 ps              top tree 291 to 501 ps,
-                                                                mean arrival 441 ps;
-                                                                partition 150 to
-                                                                182 ps
-core_clk insertion delay, fast corner       under 550 ps        mean arrival 288 ps
-spread between the spine's ends             60 ps at most       24.1 ps at SS,
-                                                                8.0 ps at FF
+unit outline                                630 x 235 um        650 x 250 um
+                                                                (162,500 um2)
+routed cells, partition and top             not estimated       16,754 and 72,108
+routed cells, unit                          192,000 (the        206,140
+                                            requirement's)
+core_clk insertion delay, slow corner       550 ps              mean arrival
+                                                                432 ps at the
+                                                                top's registers
+core_clk insertion delay, fast corner       under 550 ps        mean arrival 282 ps
+spread between the spine's ends             60 ps at most       32.7 ps at SS,
+                                                                0.6 ps at FF
 ==========================================  ==================  ==================
 
 The requirement asks for about 22,000 cells per partition and lets the
@@ -667,7 +670,13 @@ alignment buffer move between 4 and 12 slots to get there. Even at 12 slots
 the partition has about 13,000 cells, so ``ALIGN_DEPTH`` is set to 12, the
 nearest the design can come, and the planned size is corrected to the measured
 one rather than padded. With 12 slots ``SYNC_DONE_DELAY`` is 20 cycles and a
-hold of 12 to 15 is a schedule conflict. The unit as placed holds 8 x 16,283
-partition cells plus 58,096 top cells, about 188,000 cells before the clock
-trees, most of the top's share being repeaters on the broadcast and port
-buffers.
+hold of 12 to 15 is a schedule conflict. The routed unit holds 8 x 16,754
+partition cells plus 72,108 top cells, 206,140 in all, most of the top's share
+being repeaters on the broadcast, port buffers and hold buffers.
+
+The outline follows from the partitions at 54% and the floorplan. Four
+partitions of 137.43 um with three 8 um channels, 24 um at the west end and
+at least 30 um at the east end come to 627.72 um, rounded up to 650 um on the
+bump pitch. Two partitions of 45.90 um, two 2.7 um edge strips and the 150 um
+spine come to 247.2 um, rounded up to 250 um, which leaves the spine 152.8 um
+high.

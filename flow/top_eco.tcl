@@ -33,7 +33,7 @@ set db [ord::get_db]
 set swapped 0
 puts [format "eco: worst setup slack %.1f ps before" [worst_slack -max]]
 for {set round 0} {$round < $eco_rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$eco_setup_margin * 1e-12}]]
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_setup_margin]
     set found 0
     foreach end $ends {
         foreach pin [[$end path] pins] {

@@ -119,6 +119,10 @@ set bump_pad 16.0
 # routing
 set signal_layers M2-M7
 set top_layer M7
+# With M1 open to the router, its short M1 wires over cell pins met the cells'
+# own V0 at another width (rule V0.M1.AUX.3, two markers at sign-off), so the
+# router starts at M2 and reaches the M1 pins by vias only.
+set bottom_layer M2
 set top_supply_layer M9
 set routing_adjustment 0.25
 
@@ -227,7 +231,7 @@ set hold_margin 10
 # 320 ps limit get one buffer halfway.
 set slew_split_buffer BUFx8_ASAP7_75t_L
 set slew_split_length 60.0
-set slew_split_share 0.45
+set slew_split_share 0.35
 set max_slew 320.0
 
 # routed setup repair
