@@ -22,8 +22,8 @@ Results
 -------
 
 The figures below come from the routed partition of run ``part_route_second``
-(commit ``0ec4285``) and the routed top of run ``top_route_eco`` (commit
-``2106ac7``, no route violation). ``make own-checks`` took under two minutes
+(commit ``0ec4285``) and the routed top of run ``top_route_final`` (commit
+``733a9eb``, no route violation). ``make own-checks`` took under two minutes
 on four threads, and every check passed.
 
 =================  ===========================  ===============  ========
@@ -34,16 +34,16 @@ check-scan-shift   scan_chain_flops, unit       every scan flop  50,811
 check-scan-shift   scan_broken_chains           0                0
 check-four-state   four_state_unknown_samples   0                0
 check-flat-timing  flat_setup_inside_SS_ps      0 or more        71.0
-check-flat-timing  flat_setup_crossing_SS_ps    0 or more        21.5
-check-flat-timing  flat_setup_top_SS_ps         0 or more        19.6
-check-flat-timing  flat_setup_unit_SS_ps        0 or more        19.6
+check-flat-timing  flat_setup_crossing_SS_ps    0 or more        21.1
+check-flat-timing  flat_setup_top_SS_ps         0 or more        19.7
+check-flat-timing  flat_setup_unit_SS_ps        0 or more        19.7
 check-flat-timing  flat_hold_inside_FF_ps       0 or more        8.7
-check-flat-timing  flat_hold_crossing_FF_ps     0 or more        12.7
-check-flat-timing  flat_hold_top_FF_ps          0 or more        6.7
-check-skew         clock_spine_spread_SS_ps     60 or less       32.7
-check-skew         clock_spine_spread_FF_ps     60 or less       0.6
-check-skew         clock_insertion_max_SS_ps    none             482.9
-check-skew         clock_insertion_max_FF_ps    none             301.5
+check-flat-timing  flat_hold_crossing_FF_ps     0 or more        20.0
+check-flat-timing  flat_hold_top_FF_ps          0 or more        6.9
+check-skew         clock_spine_spread_SS_ps     60 or less       39.3
+check-skew         clock_spine_spread_FF_ps     60 or less       6.9
+check-skew         clock_insertion_max_SS_ps    none             481.9
+check-skew         clock_insertion_max_FF_ps    none             299.1
 check-utilization  partition_utilization_pct    52 to 56         55.5
 check-utilization  channel_width_max_um         10 or less       8.01
 check-slvt         slvt_share_unit_pct          28 or less       0.0
@@ -165,8 +165,8 @@ exchange port registers, ``u_xchg``), and the figures
 registers) and ``clock_spine_spread`` for each corner. The spread is the
 difference between the mean arrivals at the two ends of the spine, and must
 be 60 ps or less at SS and at FF. On the routed unit the west end's mean is
-464.5 ps and the east bank's 431.7 ps at SS (287.2 and 286.6 ps at FF), and
-the arrivals over all registers span 77.3 ps at SS and 41.5 ps at FF. It was
+462.5 ps and the east bank's 423.2 ps at SS (284.1 and 277.2 ps at FF), and
+the arrivals over all registers span 78.2 ps at SS and 43.8 ps at FF. It was
 seen to fail on a copy of the top's constraints that sets the 65 clock
 buffers driving the east bank to 80 ps each, which gave a spread of 77.4 ps
 at SS and 97.4 ps at FF.
@@ -199,7 +199,7 @@ SLVT share
 flavour, leaving out tap, fill and decap cells and the macros, and reports
 the share of SLVT cells (names ending in ``_SL``) for the partition, the top
 and the unit (eight partitions and the top). Each must be 28% or less. Neither
-level uses SLVT cells, and the unit's 205,373 cells are 78% RVT and 22% LVT.
+level uses SLVT cells, and the unit's 206,606 cells are 80% RVT and 20% LVT.
 It was seen to fail on a copy of the partition netlist with every RVT buffer
 renamed to SLVT, which gave 30.4%.
 

@@ -102,8 +102,8 @@ First review
        insertion, and 60 ps of spread is budgeted at both corners. The plan's
        root at the spine's centre was not built, since the tree builder grows
        the tree from the pin.
-     - the routed top's clock report and ``make check-skew``: 28.0 ps at SS
-       and 4.4 ps at FF between the spine's ends
+     - the routed top's clock report and ``make check-skew``: 39.3 ps at SS
+       and 6.9 ps at FF between the spine's ends
      - closed
    * - 9. A hold-0 word could collide unseen with a slot falling due. Word A
        taken in cycle 10 with hold 7 and word B taken in cycle 17 with hold 0
@@ -193,14 +193,15 @@ Second review
        simulation with aligned clocks passes.
      - serious
      - A lock-up latch (``DLLx1``, clocked by the launching domain) is placed
-       wherever a chain changes clock port and at every join from the top into
-       partition 0. Integration keeps the skew between clock ports within
-       100 ps in shift mode, and the shift constraints add it between the shift
-       clocks.
-     - shift-mode timing at SS and FF, and a planned scan shift simulation through
-       every chain with the clock ports skewed by 100 ps, once the chains are
-       stitched
-     - open
+       wherever a chain changes clock port. The top's chains follow the
+       partitions' and end on ``core_clk``, and the TDR's ``tck`` flops stay off
+       the chains, so the top has two such latches. Integration keeps the skew
+       between clock ports within 100 ps in shift mode.
+     - sign-off's shift-mode timing at SS, TT and FF on the routed top, the scan
+       shift check through all 16 unit chains with ``core_clk`` 100 ps behind
+       ``axi_clk``, and the same check failing with one latch replaced by a
+       buffer (doc/checks.rst)
+     - closed
    * - 16. Timed ``core_clk`` to ``axi_clk`` paths allowed nothing for skew
        between the two ports. With ``axi_clk`` 40 ps after ``core_clk``, a
        counter-to-read path that just meets hold fails by 32 ps, and a counter
@@ -209,8 +210,9 @@ Second review
      - Integration keeps the skew between the two ports within 30 ps. The
        constraints add it to the uncertainty between the two clocks in both
        directions (58 ps setup, 38 ps hold).
-     - sign-off timing of the top in ``func`` and ``bist`` at SS and FF
-     - open
+     - sign-off timing of the routed top in ``func`` and ``bist`` at SS, TT
+       and FF (runs/top_route_second.rst)
+     - closed
    * - 17. The ``xchg_out`` budget seemed to leave no room for clock insertion.
        943 - 472 - 28 = 443 ps from the ``core_clk`` port would have to hold
        about 300 to 570 ps of insertion as well as the flop and port buffer.

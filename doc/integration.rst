@@ -31,8 +31,8 @@ Port budgets count from the mean clock arrival at the unit's port registers,
 which is also how sign-off checks them. The insertion delay inside the unit is
 therefore not part of any budget, and the chip's clock tree must balance it, so
 that the chip's own registers on these paths see the unit's registers on the
-same edge. On the routed unit (commit ``2106ac7``) the mean ``core_clk``
-arrival at the top's registers is 432 ps at SS and 282 ps at FF. The fast
+same edge. On the routed unit (commit ``733a9eb``) the mean ``core_clk``
+arrival at the top's registers is 426 ps at SS and 274 ps at FF. The fast
 corner's figure shrinks less than the cell delays do, because wire delay does
 not shrink there. The ``axi_clk`` tree gets delay buffers at its root to meet
 the same mean arrival at SS. The unit's timing views (``make handoff``) carry

@@ -638,7 +638,7 @@ The first synthesis and placement replaced the estimates below. Cell counts
 are the synthesized netlists at SS with registers kept (``make part-synth``,
 ``make top-synth``), and the outlines are the floorplan scripts' results. The
 synthesis figures come from commit ``a4942b7``, the routed figures from commits
-``0ec4285`` (partition) and ``2106ac7`` (top).
+``0ec4285`` (partition) and ``733a9eb`` (top).
 
 ==========================================  ==================  ==================
 Figure                                      Plan (estimate)     Measured
@@ -654,15 +654,15 @@ chosen ALIGN_DEPTH                          8                   12
 partition outline                           135 x 40 um         137.43 x 45.90 um
 unit outline                                630 x 235 um        650 x 250 um
                                                                 (162,500 um2)
-routed cells, partition and top             not estimated       16,754 and 72,108
-routed cells, unit                          192,000 (the        206,140
+routed cells, partition and top             not estimated       16,754 and 72,574
+routed cells, unit                          192,000 (the        206,606
                                             requirement's)
 core_clk insertion delay, slow corner       550 ps              mean arrival
-                                                                432 ps at the
+                                                                426 ps at the
                                                                 top's registers
-core_clk insertion delay, fast corner       under 550 ps        mean arrival 282 ps
-spread between the spine's ends             60 ps at most       32.7 ps at SS,
-                                                                0.6 ps at FF
+core_clk insertion delay, fast corner       under 550 ps        mean arrival 274 ps
+spread between the spine's ends             60 ps at most       39.3 ps at SS,
+                                                                6.9 ps at FF
 ==========================================  ==================  ==================
 
 The requirement asks for about 22,000 cells per partition and lets the
@@ -671,7 +671,7 @@ the partition has about 13,000 cells, so ``ALIGN_DEPTH`` is set to 12, the
 nearest the design can come, and the planned size is corrected to the measured
 one rather than padded. With 12 slots ``SYNC_DONE_DELAY`` is 20 cycles and a
 hold of 12 to 15 is a schedule conflict. The routed unit holds 8 x 16,754
-partition cells plus 72,108 top cells, 206,140 in all, most of the top's share
+partition cells plus 72,574 top cells, 206,606 in all, most of the top's share
 being repeaters on the broadcast, port buffers and hold buffers.
 
 The outline follows from the partitions at 54% and the floorplan. Four

@@ -18,9 +18,9 @@ partition outline                          137.43 x 45.90 um (6,308 um2),
                                            core 135.27 x 43.74 um
 partition utilization, routed              55.1% (flow), 55.5% (own check)
 top cells, synthesized                     17,806 (5,043 flops)
-top cells, routed                          72,108
+top cells, routed                          72,574
 unit outline                               650 x 250 um, 162,500 um2
-unit cells, routed                         206,140
+unit cells, routed                         206,606
 =========================================  ==================================
 
 The partition outline comes from its synthesized area at 54% utilization with
@@ -28,4 +28,4 @@ The partition outline comes from its synthesized area at 54% utilization with
 unit outline comes from four partition columns with 8 um channels, the west
 end and the east end, and two partition rows around the spine, rounded up to
 the 50 um bump pitch (plan, Measured sizes). The routed figures come from
-commits ``0ec4285`` (partition) and ``2106ac7`` (top).
+commits ``0ec4285`` (partition) and ``733a9eb`` (top).

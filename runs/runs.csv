@@ -18,3 +18,4 @@ top_route_eco_reroute,uncommitted,xru_top,final,,,,,3231,,,repair on extracted r
 top_route_split,0462345,xru_top,final,2.1,0.0,6.7,1471,0,10278.4,44.9,input hold allowance; hold repaired once with margin; long wires over 60% of the slew limit split on the global routes; 0 slew pins in the flow
 top_route_inverter,uncommitted,xru_top,final,22.8,0.0,5.2,123,0,,,chains after the partitions; broadcast inverters fenced at their registers; 25 routed slew pins at a 60% split share
 top_route_eco,2106ac7,xru_top,final,19.6,0.0,6.7,128,0,10695.1,45.1,45% split share; 25 ps setup margin; one RVT register swapped to LVT on the routed database (-5.9 ps before)
+top_route_final,733a9eb,xru_top,final,18.8,0.0,6.9,128,0,10776.7,45.2,router from M2 up; long wires split from 35% of the slew limit; one register swapped to LVT; rebuilt from a clean clone with equal results

@@ -1,8 +1,8 @@
 Top, second pass to routing: scan, outline, grid and the last setup misses
 =========================================================================
 
-Runs ``top_route_scan`` to ``top_route_eco``, commits ``fb42cf0`` to
-``2106ac7``, on the partition of runs/part_route_second.rst.
+Runs ``top_route_scan`` to ``top_route_final``, commits ``fb42cf0`` to
+``733a9eb``, on the partition of runs/part_route_second.rst.
 
 The first routed top failed setup by 99 ps, shift-mode hold by 340 ps, the
 scan-enable slew (3.8 ns), VDD drop (4.94%) and had no scan chains of its own.
@@ -92,17 +92,29 @@ broadcast register into partition 4. A scripted stage on the routed database
 setup at SS for their LVT twins, which share footprint and pins, so no cell
 moves and no wire changes. It swapped that one register.
 
+A whole sign-off run of that layout (commit ``2106ac7``) passed every check
+up to DRC, slack and electrical included, and failed DRC on two
+``V0.M1.AUX.3`` markers in cells ``_28906_`` (OAI21x1) and ``_30725_`` (OR2x2),
+as the first routed top had. The router's short M1 wires over those cells'
+pins met the cells' own V0 at another width. The router now starts at M2, as
+the kit's stock flow does, and reaches the M1 pins by vias only. Splitting
+long wires from 35% of the slew limit, with M2 as the lowest routing layer,
+left no routed slew violation, and the Vt-swap stage's margin is now given in
+the timer's units (it had acted only on negative slack).
+
 =============================  ===========  ===========
 Figure (flow, one corner)      First route  This pass
 =============================  ===========  ===========
-setup at SS                    -68.3 ps     +19.6 ps
-hold at FF                     +10.4 ps     +6.7 ps
+setup at SS                    -68.3 ps     +18.8 ps
+hold at FF                     +10.4 ps     +6.9 ps
 route violations               2            0
 global-route overflow          1,095        128
-cells                          71,679       72,108
+cells                          71,679       72,574
 outline                        627.75 x     650 x 250 um
                                247.32 um
 =============================  ===========  ===========
 
-The whole sign-off run of this layout is recorded in runs/signoff.csv and
+The final layout (run ``top_route_final``, commit ``733a9eb``) was rebuilt
+from a clean clone, with results equal to the working build's, and its whole
+sign-off run is recorded in runs/signoff.csv and
 runs/excerpts/xru_top_signoff.txt.

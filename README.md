@@ -14,66 +14,75 @@ TCK.
 
 ![xru_top after routing](runs/xru_top_routed.png)
 
-The routed top (627.75 x 247.32 um): two rows of four hardened partitions,
-the lower row mirrored so that every partition's south edge faces the spine,
-the SRAM pairs upright in the spine with the broadcast trunks beside them,
-and the exchange pins on the east edge.
+The routed unit (650 x 250 um): two rows of four hardened partitions, the
+lower row mirrored so that every partition's south edge faces the spine, the
+SRAM pairs upright in the spine with the broadcast trunks beside them, and the
+exchange port registers in the east fence.
 
-**The design is not signed off.** Both levels are routed and have been through
-a whole sign-off run. The partition passes every check but one project
-target; the top still fails setup, shift-mode hold, scan-enable slew, two DRC
-markers and IR drop, as signoff/pending lists. Figures come from commit
-`c968929` (the top) and `b04a0c3` (the partition) unless a row says
-otherwise.
+**The top is not signed off yet.** The partition gives SIGNOFF PASS
+(runs/excerpts/xru_part_signoff.txt). The top's last whole sign-off run that
+finished its layout checks, on commit `2106ac7`, passed every check up to and
+including slack and electrical in all three modes at SS, TT and FF, and
+failed DRC on two `V0.M1.AUX.3` markers. The layout of commit `733a9eb`
+routes from M2 up to remove them, and its whole run had not finished when
+this was written.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps, setup at SS and hold at FF | setup +15.1 ps, hold +6.5 ps (sign-off, routed) | `make part-signoff`, runs/part_route_first.rst |
-| Core clock, top | 943 ps, setup at SS and hold at FF | setup -99.4 ps on 137 endpoints; hold met in func and bist, -339.8 ps in shift (sign-off, routed) | `make top-signoff`, runs/top_route_first.rst |
-| Flat timing across the hierarchy | no negative slack | setup -68.5 ps at SS across the partition boundary, hold -12.0 ps at FF | `make check-flat-timing` |
-| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 24.1 ps at SS, 8.0 ps at FF | `make top-final`, `make check-skew` |
+| Core clock, partition | 943 ps, setup at SS and hold at FF | setup +22.1 ps, hold +2.2 ps (sign-off, routed) | `make part-signoff`, runs/part_route_second.rst |
+| Core clock, top | 943 ps, setup at SS and hold at FF, every mode | setup +18.8 ps at SS, hold +6.9 ps at FF (flow, one corner a session, routed `733a9eb`); sign-off slack passed in every mode and corner on `2106ac7` | `make top-signoff`, runs/top_route_second.rst |
+| Flat timing across the hierarchy | no negative slack | setup +19.6 ps at SS, hold +6.7 ps at FF | `make check-flat-timing` |
+| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 32.7 ps at SS, 0.6 ps at FF | `make check-skew` |
 | Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | bench `+test=workload` |
 | Receive latency, pin to tile register | at most 6 cycles | 6 | bench `+test=workload` |
-| Partition utilization | 54% | 59.8% routed (52.5% placed) | `make check-utilization` |
+| Partition utilization | 54% | 55.5% routed | `make check-utilization` |
 | Channels between partitions | at most 10 um | 8.01 um | `make check-utilization` |
 | SLVT share | at most 28% of cells | 0% | `make check-slvt` |
-| Static IR drop, partition | 0.6% of the 3% (at the virus load) | 0.19% | `make part-signoff` |
-| Static IR drop, top | 1.8% of the 3% | VDD 4.94% | `make top-signoff` |
-| Memory BIST through TCK | passes on the final netlist | passes in sign-off's gate-level runs of the bench's `bist` and `bist_fault` runs on the top's synthesized and final netlists (partitions as RTL) | `make top-signoff` (gatesim) |
-| Cells per partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 19,346 placed and routed | `make part-synth`, `make part-final` |
-| Cells at the top | 16,000 (estimate) | 17,643 synthesized, 71,679 routed (broadcast trunks, port buffers, hold repair) | `make top-final` |
+| Static IR drop, partition | 0.6% of the 3% (at the virus load) | VDD 0.15%, VSS 0.18% | `make part-signoff` |
+| Static IR drop, top | 1.8% of the 3% | VDD 1.80%, VSS 1.71% (sign-off, `fb42cf0`) | `make top-signoff`, `make ir-maps` |
+| Memory BIST through TCK | passes on the final netlist | passes in sign-off's gate-level runs of the bench's `bist` and `bist_fault` runs on the top's synthesized and final netlists | `make top-signoff` (gatesim) |
+| Scan | every flop on a chain, chains intact | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
+| Cells per partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | `make part-synth`, `make part-final` |
+| Cells at the top | 16,000 (estimate) | 17,806 synthesized, 72,574 routed | `make top-final` |
 | Mutants and coverage | 85% and 70% caught; 90% lines and branches | 30 of 30 and 20 of 20; 100% and 100% | `make ci`, sign-off |
 
-SRAM power is counted at 4 mW each in the IR-drop figures, an estimate,
-because the SRAM's abstract model has no power.
+Figures come from commit `0ec4285` (the partition) and `733a9eb` (the
+top) unless a row says otherwise. SRAM power is counted at 4 mW each in the
+IR-drop figures, an estimate, because the SRAM's abstract model has no power,
+and paths through the SRAMs rest on its typical-only timing view.
 
 The partition comes out near 13,000 cells even with the alignment buffer at
-its largest accepted depth, so the planned 22,000 cells per partition (and the
-unit's 192,000) are corrected to what the design needs rather than padded; the
-plan gives the counts.
+its largest accepted depth, so the planned 22,000 cells per partition are
+corrected to what the design needs rather than padded. The routed unit holds
+206,606 cells against the requirement's estimate of 192,000, the top's
+share being trunk repeaters, port buffers and hold buffers (plan, Measured
+sizes).
+
+## RTL freeze
+
+The RTL is frozen at commit `357e585` (runs/rtl_freeze.rst). The unit's
+outline at freeze is 650 x 250 um (162,500 um2) with partitions of 137.43 x
+45.90 um. From here on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit.
 
 ## Closed and open
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the replay
-protocol model-checked in Murphi (`make model`), the whole RTL, the
+protocol model-checked in Murphi (`make model`), the whole RTL (frozen), the
 self-checking testbench with its reference model (twelve runs, all passing,
 catching 30 of 30 and 20 of 20 drawn mutants, with 100% line and branch
-coverage), constraints by mode for both levels, the flow of both levels to GDS
-with both netlists proved equal to the RTL, and the project's own checks
-(`make own-checks`: scan shift through every chain, four-state reset, flat
-timing, clock spread, utilization and channels, SLVT share).
+coverage), constraints by mode for both levels, the flow of both levels to
+GDS with scan chains and lock-up latches, both netlists proved equal to the
+RTL, the partition's sign-off, and the project's own checks (`make
+own-checks`: scan shift through every chain, four-state reset, flat timing,
+clock spread, utilization and channels, SLVT share), all passing on the
+routed unit. 17 of the 18 rows of doc/design_review.rst are closed.
 
-Open, each in signoff/pending with its figure and cause: the top's setup
-(-99.4 ps), shift-mode hold (-339.8 ps) and scan-enable slew, two DRC
-markers, the top's VDD drop (4.94%), flat timing across the hierarchy, and
-the routed partition's utilization (59.8%). Not built yet: the top's own scan
-chains and the lock-up latches between clock ports. Four rows of
-doc/design_review.rst stay open until their runs exist. The hand-off views
-(LEF, Liberty and GDS of the partition, GDS, netlist and SPEF of the top) are
-built by `make part-final` and `make top-final`, but are not released while
-the design is not signed off.
+Open: the top's whole sign-off on the final layout, and review row 17 (the
+port registers' place against the mean clock arrival), which that run
+decides. signoff/pending lists what fails.
 
 ## Using it
 
@@ -82,21 +91,27 @@ The checks that every landing must pass run with
     make ci
 
 which runs `signoff run --only lock,design,bench` on both levels (with
-mutants on the top, which holds every module), the partition's flow through global placement with its floorplan and
-scan checks, equivalence of that netlist with the RTL, and `signoff run
---early` on both levels. `.ci/run` calls it and takes about 15 minutes. `make
-signoff` rebuilds both levels from a clean checkout to GDS, runs the whole
-sign-off command on each and then the project's own checks; in the runs so
-far the partition's sign-off took 17 minutes and the top's over an hour, DRC
-over the filled rows being the longest part, with the sign-off process at
-about 11 GB of memory. `make
-model` runs the Murphi models, and `make bench` the testbench alone.
+mutants on the top, which holds every module), the partition's flow through
+global placement with its floorplan and scan checks, equivalence of that
+netlist with the RTL, and `signoff run --early` on both levels, and the top's
+flow through placement with its floorplan and scan checks. `.ci/run` calls it.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole sign-off command on each (one at a time) and then the project's own
+checks. From a clean clone on this machine, the partition's flow took under a
+minute, its sign-off 10 minutes and the top's flow 2 minutes. The top's whole sign-off took about 75 minutes when it ran alone, its timing audit of the three modes being the longest part.
+The top's sign-off needs about 11 GB of memory. `make handoff` gathers the
+views that chip integration takes (GDS, LEF, Liberty for SS, TT and FF,
+netlists, SPEF and the SDC of the three modes) in `build/handoff`, and `make
+ir-maps` draws the top's IR-drop maps from the last sign-off run. `make model`
+runs the Murphi models, and `make bench` the testbench alone.
 
 The project needs the installed `signoff` command (only its SIGNOFF PASS
 counts as signed off), the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`, Verilator, Rumur (for `make model`) and the synthesis, layout,
-simulation and equivalence tools listed in tools/README.rst, which also says
-which tool runs each step. Build products go to `build/`.
+`$FLOW_HOME`, OpenROAD and KLayout for the pictures and the GDS merge,
+Verilator, Rumur (for `make model`) and the synthesis, layout, simulation and
+equivalence tools listed in tools/README.rst, which also says which tool runs
+each step. Build products go to `build/`.
 
 ## Layout of the repository
 
@@ -110,6 +125,6 @@ which tool runs each step. Build products go to `build/`.
 | tools/ | the tools' own scripts, make include and versions |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | designs/ | sources and bench per level for sign-off |
-| doc/ | specification, plan, design review, integration notes, test plan |
+| doc/ | specification, plan, design review, integration notes, test plan, own checks |
 | checks/ | the project's own checks of targets that sign-off does not measure |
-| runs/ | run table, run records and pictures |
+| runs/ | run table, run records, sign-off excerpts and pictures |
