@@ -220,13 +220,14 @@ Second review
      - The case does not hold under the sign-off convention, in which port
        budgets count from the mean clock arrival at the port registers. The
        443 ps then holds only the register's offset from the mean, its
-       clock-to-output, a few microns and the port buffer, about 140 ps
-       (estimate). The port registers sit at the east end beside the pins, and
-       the integration notes ask the chip to balance the unit's insertion delay
-       of about 550 ps at SS (estimate).
-     - sign-off port-budget and port-register checks on the routed top, and
-       the insertion delay measured after clock tree synthesis
-     - open
+       clock-to-output, a few microns and the port buffer. The port registers
+       sit in the east fence beside the pins, and the integration notes give
+       the measured mean arrival (426 ps at SS, 274 ps at FF) for the chip's
+       tree to balance.
+     - sign-off's port-budget (sdc) and port-register (clocks) items on the
+       routed top, which passed in every mode and corner, and the unit's
+       timing views
+     - closed
 
 Retained-copy change
 --------------------

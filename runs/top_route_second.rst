@@ -114,6 +114,15 @@ outline                        627.75 x     650 x 250 um
                                247.32 um
 =============================  ===========  ===========
 
+Sign-off's clock check fails clock-pin slew at TT: 77.8 ps against 60 ps on
+71 of 5,045 pins, all behind the leaves that also clock an SRAM. The tree
+builder sizes each collar's leaf buffer for its registers (a ``BUFx4`` on
+``clknet_leaf_15_core_clk``, 13 loads), and the flow then hangs the SRAM's
+clock pin on that leaf, whose 25 fF doubles the load. The fix, not yet made,
+is to give each SRAM clock pin a buffer of its own on the leaf's parent, or to
+resize the leaf after the hook-up. Port registers sit within sign-off's window
+around the mean arrival in every mode and corner.
+
 The final layout (run ``top_route_final``, commit ``733a9eb``) was rebuilt
 from a clean clone, with results equal to the working build's, and its whole
 sign-off run is recorded in runs/signoff.csv and
