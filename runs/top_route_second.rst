@@ -114,8 +114,9 @@ outline                        627.75 x     650 x 250 um
                                247.32 um
 =============================  ===========  ===========
 
-Sign-off's clock check fails clock-pin slew at TT: 77.8 ps against 60 ps on
-71 of 5,045 pins, all behind the leaves that also clock an SRAM. The tree
+Sign-off's clock check fails clock-pin slew at TT: 77.9 ps against 60 ps on
+45 of 5,045 pins on the final layout (77.8 ps on 71 pins on ``2106ac7``), all
+behind the leaves that also clock an SRAM. The tree
 builder sizes each collar's leaf buffer for its registers (a ``BUFx4`` on
 ``clknet_leaf_15_core_clk``, 13 loads), and the flow then hangs the SRAM's
 clock pin on that leaf, whose 25 fF doubles the load. The fix, not yet made,

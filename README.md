@@ -19,20 +19,21 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks beside them, and the
 exchange port registers in the east fence.
 
-**The top is not signed off yet.** The partition gives SIGNOFF PASS
-(runs/excerpts/xru_part_signoff.txt). The top's last whole sign-off run that
-finished its layout checks, on commit `2106ac7`, passed every check up to and
-including slack and electrical in all three modes at SS, TT and FF, and
-failed DRC on two `V0.M1.AUX.3` markers. The layout of commit `733a9eb`
-routes from M2 up to remove them, and its whole run had not finished when
-this was written.
+**The design is not signed off.** The partition gives SIGNOFF PASS
+(runs/excerpts/xru_part_signoff.txt). The top's whole sign-off run on the
+final layout, commit `733a9eb` rebuilt from a clean clone, passes DRC, LVS,
+equivalence, slack and electrical checks in all three modes at SS, TT and
+FF, the port budgets and IR drop, and fails one check: clock-pin slew at TT,
+77.9 ps against 60 ps on 45 of 5,045 clock pins behind the leaf buffers that
+also clock the SRAMs (runs/excerpts/xru_top_signoff.txt). signoff/pending
+lists it with its cause.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 943 ps, setup at SS and hold at FF | setup +22.1 ps, hold +2.2 ps (sign-off, routed) | `make part-signoff`, runs/part_route_second.rst |
-| Core clock, top | 943 ps, setup at SS and hold at FF, every mode | setup +18.8 ps at SS, hold +6.9 ps at FF (flow, one corner a session, routed `733a9eb`); sign-off slack passed in every mode and corner on `2106ac7` | `make top-signoff`, runs/top_route_second.rst |
+| Core clock, top | 943 ps, setup at SS and hold at FF, every mode | sign-off slack passed in func, shift and bist at SS, TT and FF; setup +18.8 ps at SS, hold +6.9 ps at FF in the flow's one-corner timing | `make top-signoff`, runs/top_route_second.rst |
 | Flat timing across the hierarchy | no negative slack | setup +19.6 ps at SS, hold +6.7 ps at FF | `make check-flat-timing` |
 | Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 32.7 ps at SS, 0.6 ps at FF | `make check-skew` |
 | Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | bench `+test=workload` |
@@ -41,7 +42,7 @@ this was written.
 | Channels between partitions | at most 10 um | 8.01 um | `make check-utilization` |
 | SLVT share | at most 28% of cells | 0% | `make check-slvt` |
 | Static IR drop, partition | 0.6% of the 3% (at the virus load) | VDD 0.15%, VSS 0.18% | `make part-signoff` |
-| Static IR drop, top | 1.8% of the 3% | VDD 1.80%, VSS 1.71% (sign-off, `fb42cf0`) | `make top-signoff`, `make ir-maps` |
+| Static IR drop, top | 1.8% of the 3% | VDD 1.58%, VSS 1.72% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png) | `make top-signoff`, `make ir-maps` |
 | Memory BIST through TCK | passes on the final netlist | passes in sign-off's gate-level runs of the bench's `bist` and `bist_fault` runs on the top's synthesized and final netlists | `make top-signoff` (gatesim) |
 | Scan | every flop on a chain, chains intact | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
 | Cells per partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | `make part-synth`, `make part-final` |
@@ -78,11 +79,13 @@ GDS with scan chains and lock-up latches, both netlists proved equal to the
 RTL, the partition's sign-off, and the project's own checks (`make
 own-checks`: scan shift through every chain, four-state reset, flat timing,
 clock spread, utilization and channels, SLVT share), all passing on the
-routed unit. 17 of the 18 rows of doc/design_review.rst are closed.
+routed unit. All 18 rows of doc/design_review.rst are closed.
 
-Open: the top's whole sign-off on the final layout, and review row 17 (the
-port registers' place against the mean clock arrival), which that run
-decides. signoff/pending lists what fails.
+Open: the top's clock-pin slew at TT on the SRAMs' leaf nets, the one row of
+signoff/pending. The fix is in the clock tree stage (give each SRAM clock pin
+a buffer of its own, or resize its leaf after the hook-up), followed by a
+whole sign-off run of the top. The hand-off views are built (`make
+handoff`) but are not released while the top is not signed off.
 
 ## Using it
 
@@ -99,7 +102,7 @@ flow through placement with its floorplan and scan checks. `.ci/run` calls it.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off command on each (one at a time) and then the project's own
 checks. From a clean clone on this machine, the partition's flow took under a
-minute, its sign-off 10 minutes and the top's flow 2 minutes. The top's whole sign-off took about 75 minutes when it ran alone, its timing audit of the three modes being the longest part.
+minute, its sign-off 10 minutes and the top's flow 2 minutes. The top's whole sign-off took about two and a half hours beside other runs on this machine, an hour of it the timing audit of the three modes.
 The top's sign-off needs about 11 GB of memory. `make handoff` gathers the
 views that chip integration takes (GDS, LEF, Liberty for SS, TT and FF,
 netlists, SPEF and the SDC of the three modes) in `build/handoff`, and `make
