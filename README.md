@@ -34,8 +34,8 @@ lists it with its cause.
 |---|---|---|---|
 | Core clock, partition | 943 ps, setup at SS and hold at FF | setup +22.1 ps, hold +2.2 ps (sign-off, routed) | `make part-signoff`, runs/part_route_second.rst |
 | Core clock, top | 943 ps, setup at SS and hold at FF, every mode | setup +1.5 ps (worst, `axi_araddr[11]` into the AXI read data register), hold +6.8 ps, in func, shift and bist at SS, TT and FF (sign-off, routed) | `make top-signoff`, runs/top_route_second.rst |
-| Flat timing across the hierarchy | no negative slack | setup +19.6 ps at SS, hold +6.7 ps at FF | `make check-flat-timing` |
-| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 32.7 ps at SS, 0.6 ps at FF | `make check-skew` |
+| Flat timing across the hierarchy | no negative slack | setup +19.7 ps at SS, hold +6.9 ps at FF | `make check-flat-timing` |
+| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 39.3 ps at SS, 6.9 ps at FF | `make check-skew` |
 | Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | bench `+test=workload` |
 | Receive latency, pin to tile register | at most 6 cycles | 6 | bench `+test=workload` |
 | Partition utilization | 54% | 55.5% routed | `make check-utilization` |
