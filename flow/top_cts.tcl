@@ -39,15 +39,58 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_sink_slew $clock_sink_slew
 set_propagated_clock [all_clocks]
 
-# SRAM clocks on the register tree
-# Each SRAM takes the leaf net whose driver stands nearest its clock pin,
-# among the leaves that clock its own collar.
-proc leaf_driver {net} {
+proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
     return ""
 }
+
+# leaf buffers into their registers' fences
+# The tree's buffers join no fence, so the legalizer put the east end's leaf
+# buffers outside it, about 30 um west of their registers, and the slew on
+# those leaf wires passed 60 ps. A buffer whose registers all stand in one
+# fence joins it, at the centre of its registers.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0 || [$inst getGroup] ne "NULL"} continue
+    set groups {}
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend groups [[$iterm getInst] getGroup]
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    set groups [lsort -unique $groups]
+    if {$loads == 0 || [llength $groups] != 1 || [lindex $groups 0] eq "NULL"} continue
+    [lindex $groups 0] addInst $inst
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    puts "cts: [$inst getName] joins [[lindex $groups 0] getName]"
+}
+detailed_placement
+
+# SRAM clock drivers
+# Each SRAM gets a clock buffer of its own beside its clock pin, driven from
+# the net that feeds the leaf of its collar's registers nearest the pin. The
+# SRAM then sits at the collar's level of the tree, and its 25 fF pin no
+# longer loads a leaf that was sized for its registers alone.
+proc clocks_collar {net collar} {
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match $collar.* [[$load getInst] getName]] && [[$load getMTerm] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+set sram_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 foreach {name entry} $sram_clocks {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -56,26 +99,63 @@ foreach {name entry} $sram_clocks {
     set best_distance inf
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-        set driver [leaf_driver $net]
-        if {$driver eq ""} continue
-        set clocks_collar 0
-        foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [string match $collar.* [[$load getInst] getName]] && [[$load getMTerm] getSigType] eq "CLOCK"} {
-                set clocks_collar 1
-                break
-            }
-        }
-        if {!$clocks_collar} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![clocks_collar $net $collar]} continue
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
     if {$best eq ""} { error "cts: no leaf of the register tree clocks $collar" }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+    set feed [[[$best getInst] findITerm A] getNet]
+
+    set buffer_name ${collar}_sram_clock
+    set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set sram_box [[$iterm getInst] getBBox]
+    set side [expr {abs($pin_x - [$sram_box xMin]) < abs($pin_x - [$sram_box xMax]) ? -1 : 1}]
+    set edge [expr {$side < 0 ? [$sram_box xMin] : [$sram_box xMax]}]
+    $buffer setLocation [expr {$edge + $side * round($sram_clock_buffer_offset * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s driven by %s from %s" $name $buffer_name [$feed getName]]
+}
+
+# The driver's size sets the SRAM's arrival against its collar's registers.
+# Each SRAM takes the clock buffer that brings its clock pin nearest the
+# mean arrival at the collar's registers at SS.
+estimate_parasitics -placement
+proc collar_arrivals {corner} {
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set inst [get_full_name [$pin instance]]
+        if {![regexp {^(u_ret\d+)\.} $inst -> collar]} continue
+        set arrival [pin_arrival $pin $corner]
+        if {$arrival ne ""} { dict lappend arrivals $collar $arrival }
+    }
+    dict map {collar values} $arrivals { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+set collar_means [collar_arrivals SS]
+foreach name [dict keys $sram_clocks] {
+    regsub {\.[^.]*$} $name {} collar
+    set buffer_name ${collar}_sram_clock
+    set best ""
+    set best_gap inf
+    foreach master $clock_buffers {
+        replace_cell $buffer_name $master
+        set gap [expr {[pin_arrival [get_pins $name/$sram_clock_pin] SS] - [dict get $collar_means $collar]}]
+        if {abs($gap) < abs($best_gap)} {
+            set best $master
+            set best_gap $gap
+        }
+    }
+    replace_cell $buffer_name $best
+    puts [format "cts: %s takes %s, %.1f ps from its collar at SS" $buffer_name $best $best_gap]
 }
 
 # Port delays count from the mean arrival at the registers, which only now
@@ -179,6 +259,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 clock_spread $out/clock.txt
+
+# SRAM clocks against their collars, in ps
+set report [open $out/sram_clocks.txt w]
+foreach corner {SS FF} {
+    set collar_means [collar_arrivals $corner]
+    foreach name [dict keys $sram_clocks] {
+        regsub {\.[^.]*$} $name {} collar
+        set sram [pin_arrival [get_pins $name/$sram_clock_pin] $corner]
+        puts $report [format "sram_clock %s %s collar %.1f sram %.1f" $corner $name [dict get $collar_means $collar] $sram]
+    }
+}
+close $report
 report_checks -path_delay max -group_path_count 10 -digits 1 > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.txt
 

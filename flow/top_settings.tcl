@@ -210,6 +210,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # Sign-off holds clock pins to 60 ps at TT. The tree aims at that at SS.
 set clock_sink_slew 60
 set sram_clock_pin clk
+set sram_clock_buffer_offset 3.0
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 45
 set clock_west_lead 40
