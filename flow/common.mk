@@ -39,6 +39,13 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# $(call extract,DEF,LEFS,SPEF,LOG): routed parasitics of a DEF by the open
+# extractor, whose figures sign-off also reads
+define extract
+@echo "extract $(1)"
+@EXTRACT_DEF=$(1) EXTRACT_LEFS="$(2)" EXTRACT_SPEF=$(3) openroad -threads $(LAYOUT_THREADS) -no_splash -exit flow/extract.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
 .PHONY: FORCE
 FORCE:
 

@@ -125,10 +125,14 @@ $(P)/final/report/layout.txt: $(P)/final/inputs.sha
 	$(call layout,flow/part_final.tcl,$(P)/final/final.log)
 	cp $(PART_SDC) $(P)/final/$(PART).sdc
 
-$(P)/final/$(PART).odb $(P)/final/$(PART).def $(P)/final/$(PART).spef: $(P)/final/report/layout.txt
+$(P)/final/$(PART).odb $(P)/final/$(PART).def: $(P)/final/report/layout.txt
+
+# parasitics of the routes
+$(P)/final/$(PART).spef: $(P)/final/report/layout.txt flow/extract.tcl
+	$(call extract,$(P)/final/$(PART).def,$(KIT_LEFS),$@,$(P)/final/extract.log)
 
 # routed timing, each corner in a session of its own
-$(P)/final/report/timing_%.txt: $(P)/final/report/layout.txt $(P)/synth/synth.sdc flow/part_timing.tcl
+$(P)/final/report/timing_%.txt: $(P)/final/report/layout.txt $(P)/final/$(PART).spef $(P)/synth/synth.sdc flow/part_timing.tcl
 	$(call layout,flow/part_timing.tcl,$(P)/final/timing_$*.log,TIMING_CORNER=$*)
 
 $(P)/final/report/figures.txt: $(P)/final/report/layout.txt $(foreach corner,$(PART_CORNERS),$(P)/final/report/timing_$(corner).txt)
@@ -150,7 +154,7 @@ $(P)/abstract/view.sdc: $(P)/synth/synth.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(P)/abstract/inputs.sha: $(P)/final/report/layout.txt $(P)/abstract/view.sdc FORCE
+$(P)/abstract/inputs.sha: $(P)/final/report/layout.txt $(P)/final/$(PART).spef $(P)/abstract/view.sdc FORCE
 	$(call stamp,$@,$(P)/final/$(PART).odb $(P)/final/$(PART).spef $(P)/abstract/view.sdc flow/part_abstract.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
 
 $(P)/abstract/$(PART)_%.lib: $(P)/abstract/inputs.sha

@@ -166,9 +166,14 @@ $(T)/route/route.odb: $(T)/route/inputs.sha
 	$(call layout,flow/top_route.tcl,$(T)/route/route.log)
 	@grep "Number of violations" $(T)/route/route.log | tail -1
 
+$(T)/route/route.def: $(T)/route/route.odb
+
 # setup repair on the extracted routes by Vt swaps
-$(T)/eco/inputs.sha: $(T)/route/route.odb FORCE
-	$(call stamp,$@,$(T)/route/route.odb $(T)/synth/synth.sdc $(PART_LIB_SLOW) flow/top_eco.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+$(T)/route/route.spef: $(T)/route/route.def flow/extract.tcl
+	$(call extract,$<,$(TOP_EXTRACT_LEFS),$@,$(T)/route/extract.log)
+
+$(T)/eco/inputs.sha: $(T)/route/route.odb $(T)/route/route.spef FORCE
+	$(call stamp,$@,$(T)/route/route.odb $(T)/route/route.spef $(T)/synth/synth.sdc $(PART_LIB_SLOW) flow/top_eco.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/eco/eco.odb: $(T)/eco/inputs.sha
 	$(call layout,flow/top_eco.tcl,$(T)/eco/eco.log)
@@ -181,10 +186,15 @@ $(T)/final/inputs.sha: $(T)/eco/eco.odb FORCE
 $(T)/final/report/layout.txt: $(T)/final/inputs.sha
 	$(call layout,flow/top_final.tcl,$(T)/final/final.log)
 
-$(T)/final/$(TOP).odb $(T)/final/$(TOP).def $(T)/final/$(TOP).spef: $(T)/final/report/layout.txt
+$(T)/final/$(TOP).odb $(T)/final/$(TOP).def: $(T)/final/report/layout.txt
+
+# parasitics of the routes
+TOP_EXTRACT_LEFS = $(KIT_LEFS) $(SRAM_LEF) $(PART_LEF)
+$(T)/final/$(TOP).spef: $(T)/final/report/layout.txt flow/extract.tcl
+	$(call extract,$(T)/final/$(TOP).def,$(TOP_EXTRACT_LEFS),$@,$(T)/final/extract.log)
 
 # routed timing and clock arrivals, each corner in a session of its own
-$(T)/final/report/timing_%.txt: $(T)/final/report/layout.txt $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl
+$(T)/final/report/timing_%.txt: $(T)/final/report/layout.txt $(T)/final/$(TOP).spef $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl
 	$(call layout,flow/top_timing.tcl,$(T)/final/timing_$*.log,TIMING_CORNER=$*)
 
 $(T)/final/report/figures.txt: $(T)/final/report/layout.txt $(foreach corner,SS FF,$(T)/final/report/timing_$(corner).txt)
@@ -211,7 +221,7 @@ $(T)/abstract/view.sdc: $(T)/synth/synth.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(T)/abstract/inputs.sha: $(T)/final/report/layout.txt $(T)/abstract/view.sdc $(TOP_PART_LIBS) FORCE
+$(T)/abstract/inputs.sha: $(T)/final/report/layout.txt $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) FORCE
 	$(call stamp,$@,$(T)/final/$(TOP).odb $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) flow/top_abstract.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/abstract/$(TOP)_%.lib: $(T)/abstract/inputs.sha

@@ -16,11 +16,7 @@ set ::clock_tree_built 1
 read_sdc $build/synth/synth.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics of the routes
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/route.spef
-read_spef $out/route.spef
+read_spef $build/route/route.spef
 
 # Vt swaps
 # The global routes read the longest broadcast and AXI paths up to 30 ps

@@ -1,4 +1,4 @@
-# xru_top fill, DEF, netlist, parasitics and route checks
+# xru_top fill, DEF, netlist and route checks
 
 source [file dirname [info script]]/top_settings.tcl
 set out $build/final
@@ -14,7 +14,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
-# The DEF is written ahead of extraction, which drops the router's patches.
+# views
 write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out/$design.v
@@ -28,10 +28,6 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# parasitics
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$design.spef
 report_wire_length -summary > $out/report/wire_length.txt
 
 # figures
