@@ -216,8 +216,16 @@ foreach net [$block getNets] {
         set last_x $x
         set trunk [trunk_buffer $trunk_master ${stem}_trunk$column $source $x $trunk_y]
         foreach iterm $pins {
-            set row [expr {[lindex [$iterm getAvgXY] 2] > $trunk_y ? "upper" : "lower"}]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set row [expr {$pin_y > $trunk_y ? "upper" : "lower"}]
             set y [expr {$row eq "upper" ? $trunk_y + $drop_offset : $trunk_y - $drop_offset}]
+            # The other row's pin lies across the SRAM pairs, about 130 um
+            # away. Its drop stands at the pin, so the trunk buffer drives
+            # that wire and the partition pin gets a sharp edge, which its
+            # input setup time follows.
+            if {($row eq "upper") != ($trunk_y > $middle * $dbu)} {
+                set y [expr {$row eq "upper" ? $pin_y - $drop_offset : $pin_y + $drop_offset}]
+            }
             set drop [trunk_buffer $drop_master ${stem}_drop${column}_$row $trunk $x $y]
             $iterm disconnect
             $iterm connect $drop
@@ -236,6 +244,56 @@ place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
     -corner_avoidance $corner_keepout -min_distance 2 -min_distance_in_tracks
 global_placement -timing_driven -routability_driven -density $place_density
 dict for {name spot} $spots { [$block findInst $name] setLocation {*}$spot }
+
+# collar fail bits
+# Each collar's sticky fail bit and the gates ahead of it were placed at the
+# west end beside the TDR, which captures it, about 560 um from the comparator
+# that sets it, and the compare path then missed the core period. The TDR's
+# capture has a whole core period without clock latency, so the fail bit and
+# its input gates go back to the centre of the collar's other registers.
+proc fail_cone {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} { return {} }
+    set cone {}
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set inst [$other getInst]
+        if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch]} continue
+        lappend cone $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { lappend cone {*}[fail_cone $input [expr {$depth - 1}]] }
+        }
+    }
+    return $cone
+}
+foreach register [unit_cells u_ret*.bist_fail*] {
+    regexp {^(u_ret\d+)\.} [$register getName] -> collar
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [unit_cells $collar.*] {
+        if {$inst eq $register || ![[$inst getMaster] isSequential]} continue
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    # The flop has only QN, so an inverter behind it gives the bit to both
+    # the TDR and the sticky loop, and it moves with the flop.
+    set moved [list $register]
+    foreach iterm [[[$register findITerm QN] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { lappend moved $inst }
+    }
+    foreach inst [fail_cone [$register findITerm D] 5] {
+        lassign [$inst getLocation] x y
+        if {abs($x - $centre_x) + abs($y - $centre_y) > 50 * $dbu} { lappend moved $inst }
+    }
+    foreach inst [lsort -unique $moved] { $inst setLocation $centre_x $centre_y }
+    puts "place: [$register getName] and [expr {[llength [lsort -unique $moved]] - 1}] gates moved to its collar"
+}
 
 # scan chains
 # Unit chain i runs through chain i of the eight partitions and then through
