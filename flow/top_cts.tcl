@@ -242,7 +242,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 free_scan_controls
-hold_inputs_early
 repair_timing -hold -hold_margin $tree_hold_margin
 read_sdc $build/synth/synth.sdc
 set_propagated_clock [all_clocks]

@@ -36,7 +36,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
             set cell [$pin instance]
             if {$cell eq "NULL"} continue
             set inst [$block findInst [get_full_name $cell]]
-            if {$inst eq "NULL"} continue
+            if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
             set master [[$inst getMaster] getName]
             if {![regsub {_R$} $master _L twin] || [$db findMaster $twin] eq "NULL"} continue
             replace_cell [get_full_name $cell] $twin

@@ -30,8 +30,14 @@ report_worst_slack -min
 # after it, so only timing is repaired here.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 free_scan_controls global_routing
-hold_inputs_early
+# The global routes read the clock at the east end's port registers about
+# 45 ps later at FF than the extracted routes do, so hold repair here put
+# six or more buffers on every broadcast input that the routed top does not
+# need. Those inputs keep the tree stage's hold repair, and the extracted
+# routes are timed in full at the end.
+set_false_path -hold -from [get_ports xchg_in*]
 repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -from [get_ports xchg_in*]
 read_sdc $build/synth/synth.sdc
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -83,6 +89,7 @@ foreach name [dict keys $nets] {
         if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
     if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]] || [$net isDoNotTouch]} continue
+    if {[llength [lsearch -all -inline [lmap iterm $loads { [$iterm getInst] isDoNotTouch }] 1]]} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]] / [llength $loads]}]
     set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]] / [llength $loads]}]

@@ -186,17 +186,6 @@ proc free_scan_controls {{parasitics placement}} {
     estimate_parasitics -$parasitics
 }
 
-# Every input's minimum budget is 0, the specification's limit. Repair times
-# both corners in one session, where the port budgets share one reference
-# register, and it read the broadcast inputs' hold 22 ps better at FF than
-# sign-off does with FF alone. For hold repair the core_clk inputs are
-# therefore held to a minimum delay this far under 0.
-set input_hold_allowance 25
-proc hold_inputs_early {} {
-    set inputs [get_ports -filter "direction == input" {xchg_in* tile_* sync_* scan_in* core_rst_n}]
-    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::input_hold_allowance}] $inputs
-}
-
 # Behind the tree, repair may size the scan flops, as in the partition.
 set repair_dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] SDFL*]
 
@@ -219,13 +208,15 @@ set clock_west_lead 40
 # Routed slews came out up to 1% over the 320 ps limit on the scan enable's
 # leaves, so electrical repair aims 10% under it.
 set slew_margin 10
-set setup_margin 25
+# The extracted routes read the spine's longest wires up to 90 ps slower than
+# the global routes do, and the register file's hold up to 10 ps worse, so
+# setup is repaired with this margin and hold on the global routes with one.
+set setup_margin 50
 # Hold is repaired behind the tree without a margin, and again on the
-# global routes with one, because extraction read hold up to 16 ps worse
-# than the global routes did. A margin in both rounds stacked two layers of
-# hold buffers on the AXI writes into the core side, which then missed setup.
+# global routes with one. A margin in both rounds stacked two layers of hold
+# buffers on the AXI writes into the core side, which then missed setup.
 set tree_hold_margin 0
-set hold_margin 10
+set hold_margin 20
 
 # long-wire slew repair on the global routes
 # Wires of at least this length whose slew reaches the share of the kit's
@@ -238,7 +229,7 @@ set max_slew 320.0
 # routed setup repair
 # Paths within this margin of missing setup at SS on the extracted routes get
 # their RVT cells swapped to LVT, for at most this many rounds.
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_rounds 4
 
 # fill
