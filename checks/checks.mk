@@ -23,7 +23,7 @@ CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
 CHECK_SRAM_MODEL := tb/models/fakeram_256x128.v
 CHECK_TOP_RTL = $(call design_files,xru_top)
 
-OWN_CHECKS := check-scan-shift check-four-state check-flat-timing check-skew check-utilization check-slvt
+OWN_CHECKS := check-scan-shift check-four-state check-flat-timing check-skew check-utilization check-slvt check-ir-hierarchy
 
 .PHONY: own-checks $(OWN_CHECKS) check-scan-shift-part check-scan-shift-unit \
     check-four-state-rtl check-four-state-parts check-four-state-unit
@@ -148,3 +148,25 @@ ir-maps:
 	$(call check_inputs,$(IR_RUN)/VDD.voltage.csv $(IR_RUN)/VSS.voltage.csv)
 	python3 checks/ir_map.py $(IR_RUN)/VDD.voltage.csv runs/xru_top_ir_VDD.png --supply 0.7 --scale 1.8
 	python3 checks/ir_map.py $(IR_RUN)/VSS.voltage.csv runs/xru_top_ir_VSS.png --supply 0.7 --ground --scale 1.8
+
+# IR drop of the partition and the top added, at 1.25 times the virus load
+CHECK_PART_SIGNOFF ?= $(BUILD)/signoff/xru_part/report.json
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/xru_top/report.json
+CHECK_TOP_LIMITS ?= signoff/xru_top.limits.toml
+CHECK_IR_SCALE := 1.25
+CHECK_IR_LIMIT := 3.0
+.PHONY: check-ir-hierarchy
+check-ir-hierarchy:
+	@python3 checks/ir_hierarchy.py --limits $(CHECK_TOP_LIMITS) --scale $(CHECK_IR_SCALE) --limit $(CHECK_IR_LIMIT) \
+	  $(CHECK_PART_SIGNOFF) $(CHECK_TOP_SIGNOFF)
+
+# cells added at the top after synthesis, by kind (a report, not a check)
+CHECK_TOP_ODB ?= $(CHECK_TOP_FINAL)/xru_top.odb
+CHECK_TOP_SYNTH_NETLIST ?= $(BUILD)/xru_top/synth/netlist.v
+.PHONY: top-cell-kinds
+top-cell-kinds:
+	$(call check_inputs,$(CHECK_TOP_ODB) $(CHECK_TOP_SYNTH_NETLIST))
+	@mkdir -p $(CHECKS)/cell_kinds
+	@CHECK_TOP_ODB=$(CHECK_TOP_ODB) CHECK_TOP_SYNTH_NETLIST=$(CHECK_TOP_SYNTH_NETLIST) \
+	  $(LAYOUT) -log $(CHECKS)/cell_kinds/cell_kinds.log checks/cell_kinds.tcl > $(CHECKS)/cell_kinds/cell_kinds.log.out 2>&1; \
+	status=$$?; grep -v '^generated-by\|^read ' $(CHECKS)/cell_kinds/cell_kinds.log.out; exit $$status

@@ -203,6 +203,60 @@ level uses SLVT cells, and the unit's 206,606 cells are 80% RVT and 20% LVT.
 It was seen to fail on a copy of the partition netlist with every RVT buffer
 renamed to SLVT, which gave 30.4%.
 
+IR drop across the hierarchy
+----------------------------
+
+Sign-off judges the static drop of each level against that level's own share
+at the virus power: the partition's 0.6% from its M6 pins to its cells, and
+the top's 1.8% from the bumps to those pins and to its own cells. A cell
+inside a partition sees both drops. ``checks/ir_hierarchy.py`` therefore
+adds the two levels' drops for each rail, scales the sum by 1.25 to the
+requirement's load, and fails if a rail comes to more than 3%. It reads the
+drop of each rail from the ``drop/VDD`` and ``drop/VSS`` items of the ir
+check in both levels' ``report.json`` (``CHECK_PART_SIGNOFF`` and
+``CHECK_TOP_SIGNOFF``), and the SRAM power from the top's locked limits. It
+prints that each SRAM counts at 4 mW, an estimate, because the abstract
+model has no power. A missing or unreadable report, a report of the other
+level, an ir check that did not run, a missing rail or a drop that it cannot
+read fails the check. Adding the worst drop of each level is pessimistic,
+since the partition's worst cell need not lie under the top's worst pin.
+
+The partition's figures come from its whole sign-off run on commit
+``a87bfc8`` (SIGNOFF PASS). No whole sign-off run of the top exists for that
+commit, so ``make check-ir-hierarchy`` fails for now:
+
+.. code-block:: text
+
+   check: FAIL cannot run, cannot read build/signoff/xru_top/report.json: No such file or directory
+
+With a stand-in top report (``tests/cases/ir_hierarchy/top_last_run.json``)
+that holds the drops of the last whole top run, on the layout of commit
+``733a9eb``, the check passes:
+
+=====  =========  ====================  ===================  =====
+Rail   Partition  Top (commit 733a9eb)  Unit at 1.25 times   Limit
+=====  =========  ====================  ===================  =====
+VDD    0.154%     1.58%                 2.167%               3%
+VSS    0.181%     1.72%                 2.376%               3%
+=====  =========  ====================  ===================  =====
+
+It was seen to fail on ``tests/cases/ir_hierarchy/top_over.json``, a top
+report with 2.3% on VSS:
+
+.. code-block:: text
+
+   $ make check-ir-hierarchy CHECK_TOP_SIGNOFF=tests/cases/ir_hierarchy/top_over.json
+   check: VDD partition 0.154%, top 1.580%, 2.167% at 1.25 times the virus power
+   FIGURE ir_drop_unit_VDD_pct 2.167
+   check: VSS partition 0.181%, top 2.300%, 3.101% at 1.25 times the virus power
+   FIGURE ir_drop_unit_VSS_pct 3.101
+   check: each SRAM counts at 4 mW, an estimate, because its abstract model has no power
+   check: FAIL IR drop over 3% at 1.25 times the virus power: VSS 3.101%
+
+The other cases in that folder fail as they should: a report without the ir
+check (``top_no_ir.json``), one without the VSS item (``top_no_vss.json``)
+and one whose VSS item holds no figure (``top_unread.json``).
+
 Clock-pin slew
 --------------
 
