@@ -674,6 +674,45 @@ hold of 12 to 15 is a schedule conflict. The routed unit holds 8 x 16,754
 partition cells plus 72,574 top cells, 206,606 in all, most of the top's share
 being repeaters on the broadcast, port buffers and hold buffers.
 
+``make top-cell-kinds`` sorts the cells that the top's flow adds after
+synthesis by the names that each stage gives them, and fails on a cell of
+no known kind. On the layout of commit ``4a514c7`` the top holds 70,598 cells
+without taps and fill. 17,822 of the 17,823 synthesized cells remain, and the
+flow added 52,776:
+
+=========================  ======  ======
+Kind                       Cells   Share
+=========================  ======  ======
+broadcast repeaters        19,584  37.1%
+setup repair               17,243  32.7%
+hold buffers               9,822   18.6%
+port buffers               4,092   7.8%
+electrical repair          1,014   1.9%
+scan                       584     1.1%
+clock tree                 367     0.7%
+long-wire slew buffers     66      0.1%
+column buffers             4       0.0%
+tie cells                  0       0%
+added after synthesis      52,776  100%
+=========================  ======  ======
+
+The broadcast takes 17 buffers for each of its 1,152 bits (one at the east
+fence, then a relay, a trunk buffer and two drop buffers at each of the four
+columns). The clock tree row holds the tree builder's buffers, the delay
+buffers on the partitions' clock pins and at the ``axi_clk`` root, and the
+SRAMs' own clock buffers. The scan row holds two lock-up latches, the
+``scan_en`` buffer and the 581 repair buffers of the ``scan_en`` and
+``scan_mode`` trees. Given the partition's synthesized netlist in place of the
+top's, the report failed as it should, with 17,804 added cells of no kind.
+
+The hold buffers are mostly on the broadcast inputs (3,876, or 3.4 a bit).
+The input budget's minimum is 0 ps from the mean clock arrival, so each
+input needs its register's hold time and the 8 ps of uncertainty from its
+own wire, and they keep 11.2 ps of hold at least. Before, the repair on the
+global routes read the east end's clock about 45 ps later than the routed
+tree has it, and put 6.5 buffers on every bit (run record of the top's
+closure).
+
 The outline follows from the partitions at 54% and the floorplan. Four
 partitions of 137.43 um with three 8 um channels, 24 um at the west end and
 at least 30 um at the east end come to 627.72 um, rounded up to 650 um on the
