@@ -13,6 +13,7 @@ PART_RTL = $(if $(wildcard designs/$(PART).json),$(call design_files,$(PART)), \
 PART_SDC := constraints/xru_part_func.sdc
 PART_SHIFT_SDC := constraints/xru_part_shift.sdc
 PART_CORNERS := SS TT FF
+PART_SETTINGS := flow/part_settings.tcl flow/common.tcl
 
 .PHONY: part-synth part-floorplan part-scan part-place part-cts part-global-route part-route part-final part-gds \
     part-abstract part-picture part-signoff part-equiv part-early part-check-floorplan part-clean
@@ -47,7 +48,7 @@ $(P)/synth/synth.sdc: $(P)/synth/netlist.v
 
 # floorplan
 $(P)/floorplan/inputs.sha: $(P)/synth/netlist.v FORCE
-	$(call stamp,$@,$(P)/synth/netlist.v flow/part_floorplan.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/synth/netlist.v flow/part_floorplan.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/floorplan/floorplan.odb: $(P)/floorplan/inputs.sha
 	$(call layout,flow/part_floorplan.tcl,$(P)/floorplan/floorplan.log)
@@ -55,28 +56,28 @@ $(P)/floorplan/floorplan.odb: $(P)/floorplan/inputs.sha
 
 # scan flop swap
 $(P)/scan/inputs.sha: $(P)/floorplan/floorplan.odb FORCE
-	$(call stamp,$@,$(P)/floorplan/floorplan.odb flow/part_scan.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/floorplan/floorplan.odb flow/part_scan.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/scan/scan.odb: $(P)/scan/inputs.sha
 	$(call layout,flow/part_scan.tcl,$(P)/scan/scan.log)
 
 # tap cells
 $(P)/tap/inputs.sha: $(P)/scan/scan.odb FORCE
-	$(call stamp,$@,$(P)/scan/scan.odb flow/part_tap.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/scan/scan.odb flow/part_tap.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/tap/tap.odb: $(P)/tap/inputs.sha
 	$(call layout,flow/part_tap.tcl,$(P)/tap/tap.log)
 
 # power grid
 $(P)/pdn/inputs.sha: $(P)/tap/tap.odb FORCE
-	$(call stamp,$@,$(P)/tap/tap.odb flow/part_pdn.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/tap/tap.odb flow/part_pdn.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/pdn/pdn.odb: $(P)/pdn/inputs.sha
 	$(call layout,flow/part_pdn.tcl,$(P)/pdn/pdn.log)
 
 # global placement and scan stitching
 $(P)/place/inputs.sha: $(P)/pdn/pdn.odb FORCE
-	$(call stamp,$@,$(P)/pdn/pdn.odb $(P)/synth/synth.sdc flow/part_place.tcl flow/part_settings.tcl,$(LAYOUT_VERSION) $(DONT_USE_CELLS))
+	$(call stamp,$@,$(P)/pdn/pdn.odb $(P)/synth/synth.sdc flow/part_place.tcl $(PART_SETTINGS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(P)/place/place.odb: $(P)/place/inputs.sha
 	$(call layout,flow/part_place.tcl,$(P)/place/place.log)
@@ -87,7 +88,7 @@ $(P)/place/place.def $(P)/place/place.v: $(P)/place/place.odb
 # endpoint, a constraint that matches nothing or an open supply pin, so every
 # later check waits for it.
 $(P)/place/report/inputs.sha: $(P)/place/place.odb FORCE
-	$(call stamp,$@,$(P)/place/place.odb $(P)/synth/synth.sdc flow/part_report.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/place/place.odb $(P)/synth/synth.sdc flow/part_report.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/place/report/figures.txt: $(P)/place/report/inputs.sha
 	$(call layout,flow/part_report.tcl,$(P)/place/report.log)
@@ -95,7 +96,7 @@ $(P)/place/report/figures.txt: $(P)/place/report/inputs.sha
 
 # clock tree, then setup and hold repair at SS and FF
 $(P)/cts/inputs.sha: $(P)/place/report/figures.txt FORCE
-	$(call stamp,$@,$(P)/place/place.odb $(P)/synth/synth.sdc flow/part_cts.tcl flow/part_settings.tcl,$(LAYOUT_VERSION) $(DONT_USE_CELLS))
+	$(call stamp,$@,$(P)/place/place.odb $(P)/synth/synth.sdc flow/part_cts.tcl $(PART_SETTINGS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(P)/cts/cts.odb: $(P)/cts/inputs.sha
 	$(call layout,flow/part_cts.tcl,$(P)/cts/cts.log)
@@ -103,7 +104,7 @@ $(P)/cts/cts.odb: $(P)/cts/inputs.sha
 
 # global route and repair on its estimates
 $(P)/global_route/inputs.sha: $(P)/cts/cts.odb FORCE
-	$(call stamp,$@,$(P)/cts/cts.odb $(P)/synth/synth.sdc flow/part_global_route.tcl flow/part_settings.tcl,$(LAYOUT_VERSION) $(DONT_USE_CELLS))
+	$(call stamp,$@,$(P)/cts/cts.odb $(P)/synth/synth.sdc flow/part_global_route.tcl $(PART_SETTINGS),$(LAYOUT_VERSION) $(DONT_USE_CELLS))
 
 $(P)/global_route/global_route.odb: $(P)/global_route/inputs.sha
 	$(call layout,flow/part_global_route.tcl,$(P)/global_route/global_route.log)
@@ -111,7 +112,7 @@ $(P)/global_route/global_route.odb: $(P)/global_route/inputs.sha
 
 # detailed route
 $(P)/route/inputs.sha: $(P)/global_route/global_route.odb FORCE
-	$(call stamp,$@,$(P)/global_route/global_route.odb flow/part_route.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/global_route/global_route.odb flow/part_route.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/route/route.odb: $(P)/route/inputs.sha
 	$(call layout,flow/part_route.tcl,$(P)/route/route.log)
@@ -119,7 +120,7 @@ $(P)/route/route.odb: $(P)/route/inputs.sha
 
 # fill, DEF, netlist, parasitics and route checks
 $(P)/final/inputs.sha: $(P)/route/route.odb FORCE
-	$(call stamp,$@,$(P)/route/route.odb flow/part_final.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/route/route.odb flow/part_final.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/final/report/layout.txt: $(P)/final/inputs.sha
 	$(call layout,flow/part_final.tcl,$(P)/final/final.log)
@@ -151,7 +152,7 @@ $(P)/abstract/view.sdc: $(P)/synth/synth.sdc
 	grep -v set_driving_cell $< > $@
 
 $(P)/abstract/inputs.sha: $(P)/final/report/layout.txt $(P)/abstract/view.sdc FORCE
-	$(call stamp,$@,$(P)/final/$(PART).odb $(P)/final/$(PART).spef $(P)/abstract/view.sdc flow/part_abstract.tcl flow/part_settings.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/final/$(PART).odb $(P)/final/$(PART).spef $(P)/abstract/view.sdc flow/part_abstract.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/abstract/$(PART)_%.lib: $(P)/abstract/inputs.sha
 	$(call layout,flow/part_abstract.tcl,$(P)/abstract/$*.log,ABSTRACT_CORNER=$*)
@@ -182,7 +183,7 @@ $(P)/early/passed: $(P)/early/inputs.sha
 
 # floorplan and scan targets
 $(P)/check/inputs.sha: $(P)/place/report/figures.txt FORCE
-	$(call stamp,$@,$(P)/place/place.def flow/check_floorplan.tcl flow/part_settings.tcl flow/part_place.tcl)
+	$(call stamp,$@,$(P)/place/place.def flow/check_floorplan.tcl $(PART_SETTINGS) flow/part_place.tcl)
 
 $(P)/check/passed: $(P)/check/inputs.sha
 	@mkdir -p $(@D)

@@ -1,29 +1,8 @@
 # xru_part layout settings, read by every stage and by the floorplan check
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/common.tcl
 set build $::env(PART_BUILD)
 set design xru_part
-
-# kit views
-set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
-set flavours {RVT LVT}
-
-# Liberty issues of the kit; FF has a newer SIMPLE file, which we leave out so
-# that every corner is of one issue.
-set lib_issues {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-
-proc corner_libs {corner} {
-    set libs {}
-    foreach flavour $::flavours {
-        dict for {kind issue} $::lib_issues {
-            lappend libs $::platform/lib/NLDM/asap7sc7p5t_${kind}_${flavour}_${corner}_nldm_$issue
-        }
-    }
-    return $libs
-}
 
 # floorplan
 set utilization_pct 54.0
@@ -33,8 +12,6 @@ set aspect_ratio 3.0
 set repair_allowance 0.06
 # four rows between core and die, where the pin wires enter
 set core_margin 1.08
-set site asap7sc7p5t
-set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_R
 
@@ -69,7 +46,8 @@ set place_density 0.62
 # Behind the tree, repair may size the SDFH flops that the scan swap placed,
 # because the send registers' QN drives the exchange outputs. Every other
 # barred cell stays barred.
-set repair_dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] SDFL*]
+set repair_dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+lappend repair_dont_use SDFL*
 
 # clock tree
 # Clock wires are estimated on M5, where the trunks run, because the
@@ -105,9 +83,6 @@ set hold_margin 10
 set signal_layers M2-M6
 set top_layer M6
 set routing_adjustment 0.25
-
-# fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_chains 16

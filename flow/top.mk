@@ -20,7 +20,7 @@ TOP_RTL = $(if $(wildcard designs/$(TOP).json),$(call design_files,$(TOP)),rtl/x
 TOP_SDC := constraints/xru_top_func.sdc
 TOP_SHIFT_SDC := constraints/xru_top_shift.sdc
 TOP_BIST_SDC := constraints/xru_top_bist.sdc
-TOP_SETTINGS := flow/top_settings.tcl
+TOP_SETTINGS := flow/top_settings.tcl flow/common.tcl
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-tap top-scan top-place top-picture top-congestion top-early top-check-floorplan \
     top-cts top-global-route top-route top-eco top-final top-gds top-route-picture top-signoff top-clean

@@ -1,29 +1,8 @@
 # xru_top layout settings, read by every stage and by the floorplan check
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/common.tcl
 set build $::env(TOP_BUILD)
 set design xru_top
-
-# kit views
-set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
-set flavours {RVT LVT}
-
-# Liberty issues of the kit; FF has a newer SIMPLE file, which is left out so
-# that every corner is of one issue.
-set lib_issues {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-
-proc corner_libs {corner} {
-    set libs {}
-    foreach flavour $::flavours {
-        dict for {group issue} $::lib_issues {
-            lappend libs $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$issue
-        }
-    }
-    return $libs
-}
 
 # macros
 set sram_master fakeram_256x128
@@ -61,7 +40,6 @@ proc read_corner_libs {corners} {
 }
 
 # floorplan
-set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set core_margin 1.08
@@ -83,7 +61,6 @@ set edge_strip 2.7
 set sram_pin_channel 8.0
 set row_halo_x $sram_pin_channel
 set row_halo_y 0.54
-set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # pins
@@ -198,7 +175,8 @@ proc hold_inputs_early {} {
 }
 
 # Behind the tree, repair may size the scan flops, as in the partition.
-set repair_dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] SDFL*]
+set repair_dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+lappend repair_dont_use SDFL*
 
 # clock tree
 # Clock wires are estimated on M5, where the trunks run, because the
@@ -240,9 +218,6 @@ set max_slew 320.0
 # their RVT cells swapped to LVT, for at most this many rounds.
 set eco_setup_margin 5
 set eco_rounds 4
-
-# fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # clock arrivals along the spine
 # A partition's registers are reached at its clock pin's arrival plus the
