@@ -25,3 +25,27 @@ proc corner_libs {corner} {
     }
     return $libs
 }
+
+# The clock port behind a register's clock pin, through clock gates and
+# buffers, or "" for any other source.
+proc register_clock {iterm} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$driver findITerm CLK]
+        } elseif {[string match BUF* $master]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}

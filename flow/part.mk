@@ -56,7 +56,7 @@ $(P)/floorplan/floorplan.odb: $(P)/floorplan/inputs.sha
 
 # scan flop swap
 $(P)/scan/inputs.sha: $(P)/floorplan/floorplan.odb FORCE
-	$(call stamp,$@,$(P)/floorplan/floorplan.odb flow/part_scan.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/floorplan/floorplan.odb flow/part_scan.tcl flow/scan_swap.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/scan/scan.odb: $(P)/scan/inputs.sha
 	$(call layout,flow/part_scan.tcl,$(P)/scan/scan.log)

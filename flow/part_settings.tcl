@@ -85,6 +85,9 @@ set top_layer M6
 set routing_adjustment 0.25
 
 # scan
+# Every flop is on core_clk and goes on a chain.
 set scan_chains 16
+set scan_clocks {core_clk}
+set plain_flops {}
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_en_buffer BUFx4_ASAP7_75t_R

@@ -88,7 +88,7 @@ $(T)/tap/tap.odb: $(T)/tap/inputs.sha
 
 # scan flop swap
 $(T)/scan/inputs.sha: $(T)/tap/tap.odb FORCE
-	$(call stamp,$@,$(T)/tap/tap.odb flow/top_scan.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/tap/tap.odb flow/top_scan.tcl flow/scan_swap.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/scan/scan.odb: $(T)/scan/inputs.sha
 	$(call layout,flow/top_scan.tcl,$(T)/scan/scan.log)

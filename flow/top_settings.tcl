@@ -128,31 +128,8 @@ set place_density 0.55
 # is swapped for its mux-D twin and stitched into 16 chains.
 set scan_chains 16
 set scan_clocks {core_clk axi_clk}
+set plain_flops u_tdr.*
 set lockup_master DLLx1_ASAP7_75t_R
-
-# The clock port behind a register's clock pin, through clock gates and
-# buffers, or "" for any other source.
-proc register_clock {iterm} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$driver findITerm CLK]
-        } elseif {[string match BUF* $master]} {
-            set iterm [$driver findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
 
 # Case analysis holds scan_en and scan_mode in mission mode, and the timer
 # then neither estimates their nets nor reports their slew, so repair leaves
