@@ -99,7 +99,9 @@ last partition's ``scan_out[i]`` to the unit's ``scan_out[i]``, every change of
 clock passes a lock-up latch on the launching clock, and ``scan_en`` reaches
 every ``SE``. On a copy of the placed DEF with that latch taken out it failed
 with "chain 15 ends in a change from axi_clk to core_clk ... without a
-lock-up latch".
+lock-up latch". The partition's floorplan check traces its chains from
+``scan_in[i]`` with the same script, and both checks fail on a latch that
+stands on no chain.
 
 Four-state reset
 ----------------

@@ -1,7 +1,8 @@
 # Floorplan and scan targets of the placed partition (CHECK_DEF, else the placed DEF)
 
 source [file dirname [info script]]/part_settings.tcl
-set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/place/place.def"}]
+set def $build/place/place.def
+if {[info exists ::env(CHECK_DEF)]} { set def $::env(CHECK_DEF) }
 
 # targets
 set target_utilization 54.0
@@ -66,14 +67,6 @@ proc pin_box {bterm} {
     }
     return $shapes
 }
-proc edge_of {box} {
-    set die $::die
-    if {[$box yMin] <= [$die yMin]} { return south }
-    if {[$box yMax] >= [$die yMax]} { return north }
-    if {[$box xMin] <= [$die xMin]} { return west }
-    if {[$box xMax] >= [$die xMax]} { return east }
-    return inside
-}
 
 set sides {}
 foreach pattern $north_patterns { dict set sides $pattern north }
@@ -99,12 +92,18 @@ foreach bterm [$block getBTerms] {
     if {$side eq "" || [llength $boxes] != 1} { lappend wrong "$name has no side or [llength $boxes] shapes"; continue }
     set box [lindex $boxes 0]
     set layer [[$box getTechLayer] getName]
-    set edge [edge_of $box]
+    set edge [die_edge $box $die]
     if {$edge ne $side} { lappend wrong "$name on the $edge edge, not $side"; continue }
-    set allowed [expr {$side eq "west" ? [list $horizontal_pin_layer] : $vertical_pin_layers}]
+    if {$side eq "west"} {
+        set allowed [list $horizontal_pin_layer]
+        set along [expr {([$box yMin] + [$box yMax]) / 2}]
+        set length [$die dy]
+    } else {
+        set allowed $vertical_pin_layers
+        set along [expr {([$box xMin] + [$box xMax]) / 2}]
+        set length [$die dx]
+    }
     if {$layer ni $allowed} { lappend wrong "$name on $layer" }
-    set along [expr {$side eq "west" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-    set length [expr {$side eq "west" ? [$die dy] : [$die dx]}]
     if {$along < $keepout || $along > $length - $keepout} { lappend wrong "$name within $corner_keepout um of a corner" }
     dict set centre $name $along
 }
@@ -156,74 +155,23 @@ foreach net [$block getNets] {
         }
     }
 }
-if {[llength $high]} { fail "routing: wires above $target_top_layer on [lsort -unique $high]" } else { pass "routing: nothing above $target_top_layer" }
+if {[llength $high]} {
+    fail "routing: wires above $target_top_layer on [lsort -unique $high]"
+} else {
+    pass "routing: nothing above $target_top_layer"
+}
 
 # scan: every flop swapped and on exactly one chain
-set scan_flops {}
-set plain {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { dict set scan_flops [$inst getName] 0 } \
-    elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} { lappend plain [$inst getName] }
-}
-if {[llength $plain]} { fail "scan: [llength $plain] flops without scan, such as [lrange $plain 0 4]" }
-
-# The loads of a net, seen through buffers and inverters.
-proc loads_through {net pin} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-                }
-            } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq $pin} {
-                lappend found [list flop [$inst getName]]
-            }
-        }
+# Chain i starts at scan_in[i].
+proc chain_start {chain} {
+    set start [$::block findBTerm "scan_in\[$chain\]"]
+    if {$start eq "NULL" || [$start getNet] eq "NULL"} {
+        fail "scan: scan_in\[$chain\] is open"
+        return ""
     }
-    return $found
+    return [$start getNet]
 }
-
-set lengths {}
-for {set chain 0} {$chain < $target_chains} {incr chain} {
-    set start [$block findBTerm "scan_in\[$chain\]"]
-    if {$start eq "NULL" || [$start getNet] eq "NULL"} { fail "scan: scan_in\[$chain\] is open"; continue }
-    set net [$start getNet]
-    set length 0
-    set ended ""
-    while {$ended eq ""} {
-        set loads [loads_through $net SI]
-        set next [lsearch -all -inline -index 0 $loads flop]
-        set ports [lsearch -all -inline -index 0 $loads port]
-        if {[llength $next] == 1 && ![llength $ports]} {
-            set name [lindex $next 0 1]
-            if {[dict get $scan_flops $name]} { set ended "a loop at $name"; break }
-            dict set scan_flops $name 1
-            incr length
-            set net [[[$block findInst $name] findITerm QN] getNet]
-            if {$net eq "NULL"} { set ended "an open QN at $name" }
-        } elseif {![llength $next] && [llength $ports] == 1} {
-            set ended [lindex $ports 0 1]
-        } else {
-            set ended "a fork into [llength $next] flops and [llength $ports] ports"
-        }
-    }
-    if {$ended ne "scan_out\[$chain\]"} { fail "scan: chain $chain ends in $ended after $length flops" }
-    lappend lengths $length
-}
-set enabled [llength [loads_through [[$block findBTerm scan_en] getNet] SE]]
-if {$enabled != [dict size $scan_flops]} { fail "scan: scan_en reaches $enabled of [dict size $scan_flops] scan flops" }
-set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
-if {$unchained} { fail "scan: $unchained scan flops on no chain" }
+source [file dirname [info script]]/chain_trace.tcl
 if {[llength $lengths] == $target_chains} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]

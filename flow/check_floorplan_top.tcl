@@ -2,8 +2,10 @@
 # Reads CHECK_DEF if set, else the placed DEF; exits 1 if any group fails.
 
 source [file dirname [info script]]/top_settings.tcl
-set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/place/place.def"}]
-set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "signoff/xru_top.toml"}]
+set def $build/place/place.def
+if {[info exists ::env(CHECK_DEF)]} { set def $::env(CHECK_DEF) }
+set config signoff/xru_top.toml
+if {[info exists ::env(CHECK_CONFIG)]} { set config $::env(CHECK_CONFIG) }
 
 # targets
 set target_channel 10.0
@@ -191,14 +193,6 @@ if {[llength $wrong]} {
 }
 
 # pins
-proc edge_of {box} {
-    set die $::die
-    if {[$box yMin] <= [$die yMin]} { return south }
-    if {[$box yMax] >= [$die yMax]} { return north }
-    if {[$box xMin] <= [$die xMin]} { return west }
-    if {[$box xMax] >= [$die xMax]} { return east }
-    return inside
-}
 set sides {}
 foreach pattern $east_patterns { dict set sides $pattern east }
 foreach pattern [concat $west_patterns [list $clock_port]] { dict set sides $pattern west }
@@ -218,8 +212,11 @@ set spine_bottom 0
 set spine_top [$die yMax]
 foreach inst $parts {
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} { set spine_bottom [expr {max($spine_bottom, [$box yMax])}] } \
-    else { set spine_top [expr {min($spine_top, [$box yMin])}] }
+    if {[$inst getOrient] eq "MX"} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
 }
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -229,7 +226,7 @@ foreach bterm [$block getBTerms] {
     if {[llength $boxes] != 1} { lappend wrong "$name has [llength $boxes] shapes"; continue }
     set box [lindex $boxes 0]
     set layer [[$box getTechLayer] getName]
-    set edge [edge_of $box]
+    set edge [die_edge $box $die]
     incr checked
     if {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $target_top_layer] getRoutingLevel]} {
         lappend wrong "$name on $layer"
@@ -256,10 +253,12 @@ foreach bterm [$block getBTerms] {
         if {$along < $spine_bottom || $along > $spine_top} { lappend wrong "$name is outside the spine" }
     }
 }
-set clock [lindex [[$block findBTerm $clock_port] getBPins] 0]
-set clock_y [expr {([[lindex [$clock getBoxes] 0] yMin] + [[lindex [$clock getBoxes] 0] yMax]) / 2}]
-if {abs($clock_y - ($spine_bottom + $spine_top) / 2) > [expr {round(2.0 * $dbu)}]} {
-    lappend wrong [format "%s at %.2f um, spine middle at %.2f um" $clock_port [um $clock_y] [um [expr {($spine_bottom + $spine_top) / 2}]]]
+set clock_pin [lindex [[$block findBTerm $clock_port] getBPins] 0]
+set clock_box [lindex [$clock_pin getBoxes] 0]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+if {abs($clock_y - $spine_middle) > round(2.0 * $dbu)} {
+    lappend wrong [format "%s at %.2f um, spine middle at %.2f um" $clock_port [um $clock_y] [um $spine_middle]]
 }
 if {[llength $wrong]} {
     fail "pins: [llength $wrong] misplaced, such as [join [lrange $wrong 0 4] {; }]"
@@ -342,96 +341,16 @@ if {[llength $wrong]} {
 # Top chain i runs from the last partition's scan_out[i] pin to the unit's
 # scan_out[i], and a lock-up latch on the launching flop's clock stands
 # wherever the chain changes clock. Partition 0 still takes scan_in[i].
-set scan_flops {}
-set plain {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-        dict set scan_flops [$inst getName] 0
-    } elseif {[regexp {^(DFF|SDFL|DHL)} $master] && ![string match u_tdr.* [$inst getName]]} {
-        lappend plain [$inst getName]
-    }
-}
-if {[llength $plain]} { fail "scan: [llength $plain] flops outside the TDR without scan, such as [lrange $plain 0 4]" }
-
-# The loads of a net through buffers and inverters: scan flops on PIN,
-# lock-up latches, partitions' scan inputs and the unit's scan outputs.
-proc scan_loads {net pin} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set mterm [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-                }
-            } elseif {[string match SDFH* $master] && $mterm eq $pin} {
-                lappend found [list flop $inst]
-            } elseif {[string match DLL* $master] && $mterm eq "D"} {
-                lappend found [list latch $inst]
-            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $mterm]} {
-                lappend found [list partition "[$inst getName]/$mterm"]
-            }
-        }
-    }
-    return $found
-}
-
-set lengths {}
-set latches 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net ""
-    foreach part $parts {
+proc chain_start {chain} {
+    foreach part $::parts {
         set out [[$part findITerm "scan_out\[$chain\]"] getNet]
         if {$out eq "NULL"} continue
-        if {![llength [lsearch -all -index 0 [scan_loads $out SI] partition]]} { set net $out }
+        if {![llength [lsearch -all -index 0 [scan_loads $out SI] partition]]} { return $out }
     }
-    if {$net eq ""} { fail "scan: no partition's scan_out\[$chain\] leaves the partitions"; continue }
-    set length 0
-    set clock ""
-    set held ""
-    set ended ""
-    while {$ended eq ""} {
-        set loads [scan_loads $net SI]
-        if {[llength $loads] != 1} { set ended "a fork into [llength $loads] loads"; break }
-        lassign [lindex $loads 0] kind target
-        if {$kind eq "latch"} {
-            set held [register_clock [$target findITerm CLK]]
-            if {$held ne $clock} { set ended "a lock-up latch on $held after a $clock flop"; break }
-            incr latches
-            set net [[$target findITerm Q] getNet]
-        } elseif {$kind eq "flop"} {
-            set name [$target getName]
-            if {[dict get $scan_flops $name]} { set ended "a loop at $name"; break }
-            dict set scan_flops $name 1
-            set next [register_clock [$target findITerm CLK]]
-            if {$clock ne "" && $next ne $clock && $held ne $clock} { set ended "a change from $clock to $next at $name without a lock-up latch"; break }
-            set clock $next
-            set held ""
-            incr length
-            set net [[$target findITerm QN] getNet]
-            if {$net eq "NULL"} { set ended "an open QN at $name" }
-        } elseif {$kind eq "port"} {
-            set ended $target
-        } else {
-            set ended "partition pin $target"
-        }
-    }
-    if {$ended ne "scan_out\[$chain\]"} { fail "scan: chain $chain ends in $ended after $length flops" }
-    lappend lengths $length
+    fail "scan: no partition's scan_out\[$chain\] leaves the partitions"
+    return ""
 }
-set enabled [llength [scan_loads [[$block findBTerm scan_en] getNet] SE]]
-if {$enabled != [dict size $scan_flops]} { fail "scan: scan_en reaches $enabled of [dict size $scan_flops] scan flops" }
-set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
-if {$unchained} { fail "scan: $unchained scan flops on no chain" }
+source [file dirname [info script]]/chain_trace.tcl
 if {[llength $lengths] == $scan_chains} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]

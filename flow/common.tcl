@@ -49,3 +49,12 @@ proc register_clock {iterm} {
     }
     return ""
 }
+
+# the die edge that a pin shape touches
+proc die_edge {box die} {
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    return inside
+}

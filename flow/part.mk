@@ -183,7 +183,7 @@ $(P)/early/passed: $(P)/early/inputs.sha
 
 # floorplan and scan targets
 $(P)/check/inputs.sha: $(P)/place/report/figures.txt FORCE
-	$(call stamp,$@,$(P)/place/place.def flow/check_floorplan.tcl $(PART_SETTINGS) flow/part_place.tcl)
+	$(call stamp,$@,$(P)/place/place.def flow/check_floorplan.tcl flow/chain_trace.tcl $(PART_SETTINGS) flow/part_place.tcl)
 
 $(P)/check/passed: $(P)/check/inputs.sha
 	@mkdir -p $(@D)

@@ -135,7 +135,7 @@ $(T)/early/passed: $(T)/early/inputs.sha
 
 # floorplan targets, after the placed report's own checks
 $(T)/check/inputs.sha: $(T)/place/report/figures.txt FORCE
-	$(call stamp,$@,$(T)/place/place.def flow/check_floorplan_top.tcl $(TOP_SETTINGS) flow/top_pdn.tcl)
+	$(call stamp,$@,$(T)/place/place.def flow/check_floorplan_top.tcl flow/chain_trace.tcl $(TOP_SETTINGS) flow/top_pdn.tcl)
 
 $(T)/check/passed: $(T)/check/inputs.sha
 	@mkdir -p $(@D)
