@@ -58,3 +58,11 @@ proc die_edge {box die} {
     if {[$box xMax] >= [$die xMax]} { return east }
     return inside
 }
+
+# name-value figures, to a report and to the log
+proc write_figures {file figures} {
+    set channel [open $file w]
+    puts $channel [join $figures \n]
+    close $channel
+    puts [join $figures \n]
+}

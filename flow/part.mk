@@ -129,7 +129,7 @@ $(P)/final/report/layout.txt: $(P)/final/inputs.sha
 $(P)/final/$(PART).odb $(P)/final/$(PART).def $(P)/final/$(PART).spef: $(P)/final/report/layout.txt
 
 # routed timing, each corner in a session of its own
-$(P)/final/report/timing_%.txt: $(P)/final/report/layout.txt $(P)/synth/synth.sdc flow/part_timing.tcl
+$(P)/final/report/timing_%.txt: $(P)/final/report/layout.txt $(P)/synth/synth.sdc flow/part_timing.tcl flow/corner_timing.tcl
 	$(call layout,flow/part_timing.tcl,$(P)/final/timing_$*.log,TIMING_CORNER=$*)
 
 $(P)/final/report/figures.txt: $(P)/final/report/layout.txt $(foreach corner,$(PART_CORNERS),$(P)/final/report/timing_$(corner).txt)
@@ -152,7 +152,7 @@ $(P)/abstract/view.sdc: $(P)/synth/synth.sdc
 	grep -v set_driving_cell $< > $@
 
 $(P)/abstract/inputs.sha: $(P)/final/report/layout.txt $(P)/abstract/view.sdc FORCE
-	$(call stamp,$@,$(P)/final/$(PART).odb $(P)/final/$(PART).spef $(P)/abstract/view.sdc flow/part_abstract.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/final/$(PART).odb $(P)/final/$(PART).spef $(P)/abstract/view.sdc flow/part_abstract.tcl flow/abstract.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/abstract/$(PART)_%.lib: $(P)/abstract/inputs.sha
 	$(call layout,flow/part_abstract.tcl,$(P)/abstract/$*.log,ABSTRACT_CORNER=$*)

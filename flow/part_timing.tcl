@@ -1,31 +1,11 @@
-# xru_part routed timing at one corner (TIMING_CORNER), on the extracted parasitics
+# xru_part routed timing at one corner (TIMING_CORNER)
 
 source [file dirname [info script]]/part_settings.tcl
 set corner $::env(TIMING_CORNER)
-set out $build/final/report
 
-# One corner a session, as sign-off times it, because the port budgets then
-# take their reference register from that corner alone.
 foreach lib [corner_libs $corner] { read_liberty $lib }
-read_db $build/final/$design.odb
-set ::clock_tree_built 1
-read_sdc $build/synth/synth.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/final/$design.spef
+source [file dirname [info script]]/corner_timing.tcl
 
-report_checks -path_delay max -group_path_count 10 -digits 1 -fields {slew cap fanout} > $out/setup_$corner.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_$corner.txt
 report_checks -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 \
     -digits 1 > $out/hold_internal_$corner.txt
-report_clock_skew > $out/clock_skew_$corner.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$corner.txt
-
-set figures [list \
-    [format "setup_slack_%s_ps %.1f" $corner [worst_slack -max]] \
-    [format "tns_%s_ps %.1f" $corner [total_negative_slack -max]] \
-    [format "hold_slack_%s_ps %.1f" $corner [worst_slack -min]] \
-    [format "clock_arrival_%s_ps %.1f" $corner [mean_clock_arrival core_clk]]]
-set channel [open $out/timing_$corner.txt w]
-puts $channel [join $figures \n]
-close $channel
-puts [join $figures \n]
+write_figures $out/timing_$corner.txt $figures

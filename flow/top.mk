@@ -184,7 +184,7 @@ $(T)/final/report/layout.txt: $(T)/final/inputs.sha
 $(T)/final/$(TOP).odb $(T)/final/$(TOP).def $(T)/final/$(TOP).spef: $(T)/final/report/layout.txt
 
 # routed timing and clock arrivals, each corner in a session of its own
-$(T)/final/report/timing_%.txt: $(T)/final/report/layout.txt $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl
+$(T)/final/report/timing_%.txt: $(T)/final/report/layout.txt $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl flow/corner_timing.tcl
 	$(call layout,flow/top_timing.tcl,$(T)/final/timing_$*.log,TIMING_CORNER=$*)
 
 $(T)/final/report/figures.txt: $(T)/final/report/layout.txt $(foreach corner,SS FF,$(T)/final/report/timing_$(corner).txt)
@@ -212,7 +212,7 @@ $(T)/abstract/view.sdc: $(T)/synth/synth.sdc
 	grep -v set_driving_cell $< > $@
 
 $(T)/abstract/inputs.sha: $(T)/final/report/layout.txt $(T)/abstract/view.sdc $(TOP_PART_LIBS) FORCE
-	$(call stamp,$@,$(T)/final/$(TOP).odb $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) flow/top_abstract.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/final/$(TOP).odb $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) flow/top_abstract.tcl flow/abstract.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/abstract/$(TOP)_%.lib: $(T)/abstract/inputs.sha
 	$(call layout,flow/top_abstract.tcl,$(T)/abstract/$*.log,ABSTRACT_CORNER=$*)

@@ -14,20 +14,21 @@ set part_lib_slow $::env(PART_LIB_SLOW)
 set part_pattern u_part*
 set sram_pattern u_ret*u_sram
 
-proc read_views {} {
-    read_lef $::tech_lef
-    foreach lef $::cell_lefs { read_lef $lef }
-    read_lef $::sram_lef
-    read_lef $::part_lef
-    foreach lib [corner_libs SS] { read_liberty $lib }
-    read_liberty $::sram_lib
-    read_liberty $::part_lib_slow
-}
-
 # The partition's timing view of each corner lies beside the slow one. The
 # SRAM has a typical view only, which every corner takes.
 proc part_lib {corner} {
     file join [file dirname $::part_lib_slow] ${::part_master}_$corner.lib
+}
+
+# LEFs and the timing views of one corner, SS unless given
+proc read_views {{corner SS}} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::sram_lef
+    read_lef $::part_lef
+    foreach lib [corner_libs $corner] { read_liberty $lib }
+    read_liberty $::sram_lib
+    read_liberty [part_lib $corner]
 }
 
 proc read_corner_libs {corners} {

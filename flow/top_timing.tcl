@@ -1,37 +1,10 @@
-# xru_top routed timing and clock arrivals at one corner (TIMING_CORNER), on the extracted parasitics
+# xru_top routed timing and clock arrivals at one corner (TIMING_CORNER)
 
 source [file dirname [info script]]/top_settings.tcl
 set corner $::env(TIMING_CORNER)
-set out $build/final/report
 
-# One corner a session, as sign-off times it, because the port budgets then
-# take their reference register from that corner alone.
-read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
-read_lef $sram_lef
-read_lef $part_lef
-foreach lib [corner_libs $corner] { read_liberty $lib }
-read_liberty $sram_lib
-read_liberty [part_lib $corner]
-read_db $build/final/$design.odb
-set ::clock_tree_built 1
-read_sdc $build/synth/synth.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/final/$design.spef
+read_views $corner
+source [file dirname [info script]]/corner_timing.tcl
 
-report_checks -path_delay max -group_path_count 10 -digits 1 -fields {slew cap fanout} > $out/setup_$corner.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_$corner.txt
-report_clock_skew > $out/clock_skew_$corner.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical_$corner.txt
-set spread [clock_spread $out/clock_$corner.txt $corner]
-
-set figures [list \
-    [format "setup_slack_%s_ps %.1f" $corner [worst_slack -max]] \
-    [format "tns_%s_ps %.1f" $corner [total_negative_slack -max]] \
-    [format "hold_slack_%s_ps %.1f" $corner [worst_slack -min]] \
-    [format "clock_arrival_%s_ps %.1f" $corner [mean_clock_arrival core_clk]] \
-    {*}$spread]
-set channel [open $out/timing_$corner.txt w]
-puts $channel [join $figures \n]
-close $channel
-puts [join $figures \n]
+lappend figures {*}[clock_spread $out/clock_$corner.txt $corner]
+write_figures $out/timing_$corner.txt $figures
