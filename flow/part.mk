@@ -120,7 +120,7 @@ $(P)/route/route.odb: $(P)/route/inputs.sha
 
 # fill, DEF, netlist, parasitics and route checks
 $(P)/final/inputs.sha: $(P)/route/route.odb FORCE
-	$(call stamp,$@,$(P)/route/route.odb flow/part_final.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/route/route.odb flow/part_final.tcl flow/final.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/final/report/layout.txt: $(P)/final/inputs.sha
 	$(call layout,flow/part_final.tcl,$(P)/final/final.log)

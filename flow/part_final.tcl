@@ -1,57 +1,6 @@
 # xru_part fill, DEF, netlist, parasitics and route checks
 
 source [file dirname [info script]]/part_settings.tcl
-set out $build/final
-file mkdir $out/report
 
 read_db $build/route/route.odb
-
-# fill
-filler_placement $fill_cells
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-check_placement
-
-# The DEF is written ahead of extraction, which drops the router's patches.
-write_db $out/$design.odb
-write_def $out/$design.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $out/$design.v
-
-# route checks
-drt::check_drc -output_file $out/report/drc.rpt
-set drc_count 0
-set channel [open $out/report/drc.rpt]
-foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" $line]} { incr drc_count }
-}
-close $channel
-
-# parasitics
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$design.spef
-report_wire_length -summary > $out/report/wire_length.txt
-
-# figures
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] in $fill_cells || [$master getName] eq $tap_master} continue
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    incr cells
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set figures [list \
-    [format "drc %d" $drc_count] \
-    [format "cells %d" $cells] \
-    [format "cell_area_um2 %.1f" $cell_area] \
-    [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $core_area}]]]
-set channel [open $out/report/layout.txt w]
-puts $channel [join $figures \n]
-close $channel
-puts [join $figures \n]
+source [file dirname [info script]]/final.tcl

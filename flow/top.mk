@@ -176,7 +176,7 @@ $(T)/eco/eco.odb: $(T)/eco/inputs.sha
 
 # fill, DEF, netlist, parasitics and route checks
 $(T)/final/inputs.sha: $(T)/eco/eco.odb FORCE
-	$(call stamp,$@,$(T)/eco/eco.odb flow/top_final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/eco/eco.odb flow/top_final.tcl flow/final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/final/report/layout.txt: $(T)/final/inputs.sha
 	$(call layout,flow/top_final.tcl,$(T)/final/final.log)
