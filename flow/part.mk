@@ -88,7 +88,7 @@ $(P)/place/place.def $(P)/place/place.v: $(P)/place/place.odb
 # endpoint, a constraint that matches nothing or an open supply pin, so every
 # later check waits for it.
 $(P)/place/report/inputs.sha: $(P)/place/place.odb FORCE
-	$(call stamp,$@,$(P)/place/place.odb $(P)/synth/synth.sdc flow/part_report.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(P)/place/place.odb $(P)/synth/synth.sdc flow/part_report.tcl flow/placed_checks.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
 
 $(P)/place/report/figures.txt: $(P)/place/report/inputs.sha
 	$(call layout,flow/part_report.tcl,$(P)/place/report.log)

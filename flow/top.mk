@@ -105,7 +105,7 @@ $(T)/place/place.def $(T)/place/place.v: $(T)/place/place.odb
 
 # placed timing at SS
 $(T)/place/report/inputs.sha: $(T)/place/place.odb FORCE
-	$(call stamp,$@,$(T)/place/place.odb $(T)/synth/synth.sdc flow/top_report.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/place/place.odb $(T)/synth/synth.sdc flow/top_report.tcl flow/placed_checks.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/place/report/figures.txt: $(T)/place/report/inputs.sha
 	$(call layout,flow/top_report.tcl,$(T)/place/report.log)

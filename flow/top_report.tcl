@@ -6,45 +6,12 @@ file mkdir $out
 
 read_views
 read_db $build/place/place.odb
-
-# A query in the constraints that finds nothing stops the flow.
-set queries {get_ports get_pins get_nets get_cells get_clocks}
-foreach query $queries {
-    rename $query plain_$query
-    proc $query {args} [string map [list QUERY $query] {
-        set found [plain_QUERY {*}$args]
-        if {![llength $found]} { error "constraints: QUERY $args finds nothing" }
-        return $found
-    }]
-}
-read_sdc $build/synth/synth.sdc
-foreach query $queries {
-    rename $query {}
-    rename plain_$query $query
-}
-
 wire_estimates
 set_routing_layers -signal $signal_layers
-estimate_parasitics -placement
 
-# unconstrained endpoints
-check_setup -verbose -unconstrained_endpoints -no_clock -loops > $out/check_setup.txt
-set channel [open $out/check_setup.txt]
-set gaps [string trim [read $channel]]
-close $channel
-if {$gaps ne ""} { error "timing: constraints leave gaps, see $out/check_setup.txt" }
+source [file dirname [info script]]/placed_checks.tcl
 
-# unconnected supplies
-set block [ord::get_db_block]
-set open_supplies {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
-    }
-}
-if {[llength $open_supplies]} { error "supply: [llength $open_supplies] pins open, such as [lrange $open_supplies 0 4]" }
+# supply shapes off the grid
 foreach net {VDD VSS} {
     if {![check_power_grid -net $net -error_file $out/grid_$net.rpt]} { error "supply: $net has shapes apart from its grid, see $out/grid_$net.rpt" }
 }
@@ -89,7 +56,7 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
 set die [$block getDieArea]
-set figures [list \
+write_figures $out/figures.txt [list \
     [format "wns_ps %.1f" [expr {min(0.0, [worst_slack -max])}]] \
     [format "tns_ps %.1f" [total_negative_slack -max]] \
     [format "hold_ps %.1f" [worst_slack -min]] \
@@ -101,10 +68,6 @@ set figures [list \
     [format "macro_area_um2 %.1f" $macro_area] \
     [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
     [format "row_utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area) / $row_area}]]]
-set channel [open $out/figures.txt w]
-puts $channel [join $figures \n]
-close $channel
-puts [join $figures \n]
 
 # where the top's units stand
 # Cells keep their module's prefix from synthesis; repair buffers have none.
