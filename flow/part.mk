@@ -136,8 +136,8 @@ $(P)/final/report/figures.txt: $(P)/final/report/layout.txt $(foreach corner,$(P
 	cat $^ | tee $@
 
 # GDS: the routed DEF with the kit's cell layouts
-$(P)/final/$(PART).gds: $(P)/final/report/layout.txt flow/part_gds.py
-	GDS_DEF=$(P)/final/$(PART).def GDS_OUT=$@ GDS_TOP=$(PART) klayout -zz -r flow/part_gds.py > $(P)/final/gds.log 2>&1 || { tail -5 $(P)/final/gds.log; exit 1; }
+$(P)/final/$(PART).gds: $(P)/final/report/layout.txt flow/gds.py
+	GDS_DEF=$(P)/final/$(PART).def GDS_OUT=$@ GDS_TOP=$(PART) klayout -zz -r flow/gds.py > $(P)/final/gds.log 2>&1 || { tail -5 $(P)/final/gds.log; exit 1; }
 	@tail -1 $(P)/final/gds.log
 
 # layout picture

@@ -13,8 +13,9 @@ export PART_LEF ?= $(TOP_PART_VIEWS)/xru_part.lef
 export PART_LIB_SLOW ?= $(TOP_PART_VIEWS)/xru_part_SS.lib
 TOP_PART_LIBS = $(foreach corner,SS TT FF,$(TOP_PART_VIEWS)/xru_part_$(corner).lib)
 TOP_PART_GDS := $(BUILD)/xru_part/final/xru_part.gds
-SRAM_LIB := $(KIT_LIBS)/fakeram_256x128.lib
-SRAM_LEF := $(KIT)/lef/fakeram_256x128.lef
+SRAM := fakeram_256x128
+SRAM_LIB := $(KIT_LIBS)/$(SRAM).lib
+SRAM_LEF := $(KIT)/lef/$(SRAM).lef
 
 TOP_RTL = $(if $(wildcard designs/$(TOP).json),$(call design_files,$(TOP)),rtl/xru_pkg.sv $(filter-out rtl/xru_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_SDC := constraints/xru_top_func.sdc
@@ -192,9 +193,9 @@ $(T)/final/report/figures.txt: $(T)/final/report/layout.txt $(foreach corner,SS 
 
 # GDS: the routed DEF with the kit's cells and the partition's layout as
 # instances; the SRAM has no layout in the kit and stays a black box
-$(T)/final/$(TOP).gds: $(T)/final/report/layout.txt $(TOP_PART_GDS) flow/top_gds.py
-	GDS_DEF=$(T)/final/$(TOP).def GDS_OUT=$@ GDS_TOP=$(TOP) GDS_PART_LEF=$(PART_LEF) GDS_PART=$(TOP_PART_GDS) \
-	    GDS_SRAM_LEF=$(SRAM_LEF) klayout -zz -r flow/top_gds.py > $(T)/final/gds.log 2>&1 || { tail -5 $(T)/final/gds.log; exit 1; }
+$(T)/final/$(TOP).gds: $(T)/final/report/layout.txt $(TOP_PART_GDS) flow/gds.py
+	GDS_DEF=$(T)/final/$(TOP).def GDS_OUT=$@ GDS_TOP=$(TOP) GDS_MACRO_LEFS="$(SRAM_LEF) $(PART_LEF)" GDS_BLOCKS=$(TOP_PART_GDS) \
+	    GDS_BLACK_BOXES=$(SRAM) klayout -zz -r flow/gds.py > $(T)/final/gds.log 2>&1 || { tail -5 $(T)/final/gds.log; exit 1; }
 	@tail -1 $(T)/final/gds.log
 
 # routed layout picture

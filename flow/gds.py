@@ -1,4 +1,4 @@
-# xru_top GDS: the routed DEF with the kit's cells and the partition's layout as instances
+# GDS of a routed level, with kit cells and hardened blocks as instances
 
 import os
 import sys
@@ -8,15 +8,13 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_file = os.environ["GDS_DEF"]
 gds_file = os.environ["GDS_OUT"]
 top_name = os.environ["GDS_TOP"]
-# The reader takes relative LEF paths from the DEF's folder, so every path
-# is made absolute.
-part_lef = os.path.abspath(os.environ["GDS_PART_LEF"])
-part_gds = os.path.abspath(os.environ["GDS_PART"])
-sram_lef = os.path.abspath(os.environ["GDS_SRAM_LEF"])
 
-# The kit ships no layout for the SRAM, so its cell stays empty and is
-# checked as a black box.
-black_boxes = {"fakeram_256x128"}
+# Macro LEFs and block layouts, and the cells that have no layout at all and
+# are checked as black boxes. The reader takes relative LEF paths from the
+# DEF's folder, so every path is made absolute.
+macro_lefs = [os.path.abspath(path) for path in os.environ.get("GDS_MACRO_LEFS", "").split()]
+block_layouts = [os.path.abspath(path) for path in os.environ.get("GDS_BLOCKS", "").split()]
+black_boxes = set(os.environ.get("GDS_BLACK_BOXES", "").split())
 
 # layer map and reader options of the platform
 technology = db.Technology()
@@ -32,9 +30,7 @@ config.lef_files = [
     os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
     os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
-    sram_lef,
-    part_lef,
-]
+] + macro_lefs
 config.macro_layout_files = [
     os.path.join(platform, "gds", "asap7sc7p5t_28_R_220121a.gds"),
     os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
@@ -46,11 +42,12 @@ options.lefdef_config = config
 layout = db.Layout()
 layout.read(def_file, options)
 
-# The partition's cell takes its routed layout. Its kit cells are the same
-# as those already read, so they are overwritten with equal ones.
+# A block's cell takes its routed layout. Its kit cells are the same as those
+# already read, so they are overwritten with equal ones.
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-layout.read(part_gds, merge)
+for block_layout in block_layouts:
+    layout.read(block_layout, merge)
 
 top = layout.cell(top_name)
 if top is None:
