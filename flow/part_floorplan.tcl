@@ -36,7 +36,7 @@ set port_area [expr {([llength [$block getBTerms]] - 1) * [master_area [$db find
 # outline
 # Tapcell puts two end cells in every row and staggers its taps, so a row gets
 # one tap for every two tap distances.
-set site_master [lindex [lmap lib [$db getLibs] { $lib findSite $site }] 0]
+set site_master [[lindex [$db getLibs] 0] findSite $site]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set tap_area [master_area [$db findMaster $tap_master]]
@@ -118,7 +118,11 @@ proc lane_order {patterns} {
         set lane [expr {$width > 1 ? 2 * $index / $width : 0}]
         lappend keyed [list $lane $base $index $name]
     }
-    set ordered [lsort -integer -index 0 [lsort -integer -index 2 [lsort -index 1 [lsort -unique -index 3 $keyed]]]]
+    # by lane, then bit, then bus; each sort keeps the order of the one before
+    set ordered [lsort -unique -index 3 $keyed]
+    set ordered [lsort -index 1 $ordered]
+    set ordered [lsort -integer -index 2 $ordered]
+    set ordered [lsort -integer -index 0 $ordered]
     return [lmap entry $ordered { lindex $entry 3 }]
 }
 

@@ -68,8 +68,8 @@ fence east_end [list [expr {[east_end_x] + $east_gap}] 0 $die_width $die_height]
 # test data register
 # The TDR stands at the west end beside the TAP pins. Its paths have 20 ns,
 # and without the fence it follows its START and MASK into the middle.
-fence west_end [list [expr {[[$block getCoreArea] xMin] / double($dbu)}] [expr {$middle - 10}] [expr {$west_end - 2}] [expr {$middle + 10}]] \
-    [unit_cells u_tdr.*]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+fence west_end [list $core_west [expr {$middle - 10}] [expr {$west_end - 2}] [expr {$middle + 10}]] [unit_cells u_tdr.*]
 
 # first placement
 # A placement from the fixed partitions and tile pins gives the long nets
@@ -106,7 +106,14 @@ foreach net [$block getNets] {
     if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $spread} continue
     set groups {}
     foreach iterm $loads x $xs {
-        set nearest [lindex [lsort -integer -index 1 [lmap centre $column_centres { list $centre [expr {abs($centre - $x)}] }]] 0 0]
+        set nearest ""
+        foreach centre $column_centres {
+            set distance [expr {abs($centre - $x)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $centre
+                set nearest_distance $distance
+            }
+        }
         dict lappend groups $nearest $iterm
     }
     set column 0

@@ -80,9 +80,14 @@ foreach inst [$block getInsts] {
 set channel [open $out/units.txt w]
 puts $channel "unit\tcells\tx_um\ty_um"
 dict for {unit places} $units {
-    set xs [lmap place $places { lindex $place 0 }]
-    set ys [lmap place $places { lindex $place 1 }]
-    puts $channel [format "%s\t%d\t%.1f\t%.1f" $unit [llength $places] \
-        [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+        lassign $place x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $places]
+    puts $channel [format "%s\t%d\t%.1f\t%.1f" $unit $count [expr {$sum_x / double($count) / $dbu}] [expr {$sum_y / double($count) / $dbu}]]
 }
 close $channel

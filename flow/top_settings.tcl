@@ -254,7 +254,8 @@ proc clock_spread {file {single ""}} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::part_master} continue
         set box [$inst getBBox]
-        set column [expr {[regsub {\D*} [$inst getName] {}] % 4}]
+        regexp {\d+} [$inst getName] index
+        set column [expr {$index % 4}]
         dict set columns $column [list [$box xMin] [$box xMax]]
     }
     set lines {}
@@ -270,7 +271,8 @@ proc clock_spread {file {single ""}} {
             if {[$master getName] eq $::part_master} {
                 set view [view_insertion $corner [get_property $pin slew_max]]
                 lappend lines [format "clock %s partition %s pin %.1f view %.1f registers %.1f" $corner [$inst getName] $arrival $view [expr {$arrival + $view}]]
-                dict lappend groups "partition [regsub {\D*} [$inst getName] {}]" [expr {$arrival + $view}]
+                regexp {\d+} [$inst getName] index
+                dict lappend groups "partition $index" [expr {$arrival + $view}]
                 continue
             }
             if {[$master isBlock]} {
