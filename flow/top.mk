@@ -13,14 +13,15 @@ export PART_LEF ?= $(TOP_PART_VIEWS)/xru_part.lef
 export PART_LIB_SLOW ?= $(TOP_PART_VIEWS)/xru_part_SS.lib
 TOP_PART_LIBS = $(foreach corner,SS TT FF,$(TOP_PART_VIEWS)/xru_part_$(corner).lib)
 TOP_PART_GDS := $(BUILD)/xru_part/final/xru_part.gds
-SRAM_LIB := $(KIT_LIBS)/fakeram_256x128.lib
-SRAM_LEF := $(KIT)/lef/fakeram_256x128.lef
+SRAM := fakeram_256x128
+SRAM_LIB := $(KIT_LIBS)/$(SRAM).lib
+SRAM_LEF := $(KIT)/lef/$(SRAM).lef
 
 TOP_RTL = $(if $(wildcard designs/$(TOP).json),$(call design_files,$(TOP)),rtl/xru_pkg.sv $(filter-out rtl/xru_pkg.sv,$(wildcard rtl/*.sv)))
 TOP_SDC := constraints/xru_top_func.sdc
 TOP_SHIFT_SDC := constraints/xru_top_shift.sdc
 TOP_BIST_SDC := constraints/xru_top_bist.sdc
-TOP_SETTINGS := flow/top_settings.tcl
+TOP_SETTINGS := flow/top_settings.tcl flow/common.tcl
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-tap top-scan top-place top-picture top-congestion top-early top-check-floorplan \
     top-cts top-global-route top-route top-eco top-final top-gds top-route-picture top-signoff top-clean
@@ -88,7 +89,7 @@ $(T)/tap/tap.odb: $(T)/tap/inputs.sha
 
 # scan flop swap
 $(T)/scan/inputs.sha: $(T)/tap/tap.odb FORCE
-	$(call stamp,$@,$(T)/tap/tap.odb flow/top_scan.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/tap/tap.odb flow/top_scan.tcl flow/scan_swap.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/scan/scan.odb: $(T)/scan/inputs.sha
 	$(call layout,flow/top_scan.tcl,$(T)/scan/scan.log)
@@ -105,7 +106,7 @@ $(T)/place/place.def $(T)/place/place.v: $(T)/place/place.odb
 
 # placed timing at SS
 $(T)/place/report/inputs.sha: $(T)/place/place.odb FORCE
-	$(call stamp,$@,$(T)/place/place.odb $(T)/synth/synth.sdc flow/top_report.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/place/place.odb $(T)/synth/synth.sdc flow/top_report.tcl flow/placed_checks.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/place/report/figures.txt: $(T)/place/report/inputs.sha
 	$(call layout,flow/top_report.tcl,$(T)/place/report.log)
@@ -135,7 +136,7 @@ $(T)/early/passed: $(T)/early/inputs.sha
 
 # floorplan targets, after the placed report's own checks
 $(T)/check/inputs.sha: $(T)/place/report/figures.txt FORCE
-	$(call stamp,$@,$(T)/place/place.def flow/check_floorplan_top.tcl $(TOP_SETTINGS) flow/top_pdn.tcl)
+	$(call stamp,$@,$(T)/place/place.def flow/check_floorplan_top.tcl flow/chain_trace.tcl $(TOP_SETTINGS) flow/top_pdn.tcl)
 
 $(T)/check/passed: $(T)/check/inputs.sha
 	@mkdir -p $(@D)
@@ -181,7 +182,7 @@ $(T)/eco/eco.odb: $(T)/eco/inputs.sha
 
 # fill, DEF, netlist, parasitics and route checks
 $(T)/final/inputs.sha: $(T)/eco/eco.odb FORCE
-	$(call stamp,$@,$(T)/eco/eco.odb flow/top_final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/eco/eco.odb flow/top_final.tcl flow/final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/final/report/layout.txt: $(T)/final/inputs.sha
 	$(call layout,flow/top_final.tcl,$(T)/final/final.log)
@@ -194,7 +195,7 @@ $(T)/final/$(TOP).spef: $(T)/final/report/layout.txt flow/extract.tcl
 	$(call extract,$(T)/final/$(TOP).def,$(TOP_EXTRACT_LEFS),$@,$(T)/final/extract.log)
 
 # routed timing and clock arrivals, each corner in a session of its own
-$(T)/final/report/timing_%.txt: $(T)/final/report/layout.txt $(T)/final/$(TOP).spef $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl
+$(T)/final/report/timing_%.txt: $(T)/final/report/layout.txt $(T)/final/$(TOP).spef $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl flow/corner_timing.tcl
 	$(call layout,flow/top_timing.tcl,$(T)/final/timing_$*.log,TIMING_CORNER=$*)
 
 $(T)/final/report/figures.txt: $(T)/final/report/layout.txt $(foreach corner,SS FF,$(T)/final/report/timing_$(corner).txt)
@@ -202,9 +203,9 @@ $(T)/final/report/figures.txt: $(T)/final/report/layout.txt $(foreach corner,SS 
 
 # GDS: the routed DEF with the kit's cells and the partition's layout as
 # instances; the SRAM has no layout in the kit and stays a black box
-$(T)/final/$(TOP).gds: $(T)/final/report/layout.txt $(TOP_PART_GDS) flow/top_gds.py
-	GDS_DEF=$(T)/final/$(TOP).def GDS_OUT=$@ GDS_TOP=$(TOP) GDS_PART_LEF=$(PART_LEF) GDS_PART=$(TOP_PART_GDS) \
-	    GDS_SRAM_LEF=$(SRAM_LEF) klayout -zz -r flow/top_gds.py > $(T)/final/gds.log 2>&1 || { tail -5 $(T)/final/gds.log; exit 1; }
+$(T)/final/$(TOP).gds: $(T)/final/report/layout.txt $(TOP_PART_GDS) flow/gds.py
+	GDS_DEF=$(T)/final/$(TOP).def GDS_OUT=$@ GDS_TOP=$(TOP) GDS_MACRO_LEFS="$(SRAM_LEF) $(PART_LEF)" GDS_BLOCKS=$(TOP_PART_GDS) \
+	    GDS_BLACK_BOXES=$(SRAM) klayout -zz -r flow/gds.py > $(T)/final/gds.log 2>&1 || { tail -5 $(T)/final/gds.log; exit 1; }
 	@tail -1 $(T)/final/gds.log
 
 # routed layout picture
@@ -222,7 +223,7 @@ $(T)/abstract/view.sdc: $(T)/synth/synth.sdc
 	grep -v set_driving_cell $< > $@
 
 $(T)/abstract/inputs.sha: $(T)/final/report/layout.txt $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) FORCE
-	$(call stamp,$@,$(T)/final/$(TOP).odb $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) flow/top_abstract.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+	$(call stamp,$@,$(T)/final/$(TOP).odb $(T)/final/$(TOP).spef $(T)/abstract/view.sdc $(TOP_PART_LIBS) flow/top_abstract.tcl flow/abstract.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/abstract/$(TOP)_%.lib: $(T)/abstract/inputs.sha
 	$(call layout,flow/top_abstract.tcl,$(T)/abstract/$*.log,ABSTRACT_CORNER=$*)

@@ -1,29 +1,8 @@
 # xru_top layout settings, read by every stage and by the floorplan check
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/common.tcl
 set build $::env(TOP_BUILD)
 set design xru_top
-
-# kit views
-set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
-set flavours {RVT LVT}
-
-# Liberty issues of the kit; FF has a newer SIMPLE file, which is left out so
-# that every corner is of one issue.
-set lib_issues {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-
-proc corner_libs {corner} {
-    set libs {}
-    foreach flavour $::flavours {
-        dict for {group issue} $::lib_issues {
-            lappend libs $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$issue
-        }
-    }
-    return $libs
-}
 
 # macros
 set sram_master fakeram_256x128
@@ -35,20 +14,21 @@ set part_lib_slow $::env(PART_LIB_SLOW)
 set part_pattern u_part*
 set sram_pattern u_ret*u_sram
 
-proc read_views {} {
-    read_lef $::tech_lef
-    foreach lef $::cell_lefs { read_lef $lef }
-    read_lef $::sram_lef
-    read_lef $::part_lef
-    foreach lib [corner_libs SS] { read_liberty $lib }
-    read_liberty $::sram_lib
-    read_liberty $::part_lib_slow
-}
-
 # The partition's timing view of each corner lies beside the slow one. The
 # SRAM has a typical view only, which every corner takes.
 proc part_lib {corner} {
     file join [file dirname $::part_lib_slow] ${::part_master}_$corner.lib
+}
+
+# LEFs and the timing views of one corner, SS unless given
+proc read_views {{corner SS}} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::sram_lef
+    read_lef $::part_lef
+    foreach lib [corner_libs $corner] { read_liberty $lib }
+    read_liberty $::sram_lib
+    read_liberty [part_lib $corner]
 }
 
 proc read_corner_libs {corners} {
@@ -61,7 +41,6 @@ proc read_corner_libs {corners} {
 }
 
 # floorplan
-set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set core_margin 1.08
@@ -83,7 +62,6 @@ set edge_strip 2.7
 set sram_pin_channel 8.0
 set row_halo_x $sram_pin_channel
 set row_halo_y 0.54
-set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # pins
@@ -151,31 +129,8 @@ set place_density 0.55
 # is swapped for its mux-D twin and stitched into 16 chains.
 set scan_chains 16
 set scan_clocks {core_clk axi_clk}
+set plain_flops u_tdr.*
 set lockup_master DLLx1_ASAP7_75t_R
-
-# The clock port behind a register's clock pin, through clock gates and
-# buffers, or "" for any other source.
-proc register_clock {iterm} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$driver findITerm CLK]
-        } elseif {[string match BUF* $master]} {
-            set iterm [$driver findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
 
 # Case analysis holds scan_en and scan_mode in mission mode, and the timer
 # then neither estimates their nets nor reports their slew, so repair leaves
@@ -187,7 +142,8 @@ proc free_scan_controls {{parasitics placement}} {
 }
 
 # Behind the tree, repair may size the scan flops, as in the partition.
-set repair_dont_use [concat [lsearch -all -inline -not -exact $dont_use SDF*] SDFL*]
+set repair_dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+lappend repair_dont_use SDFL*
 
 # clock tree
 # Clock wires are estimated on M5, where the trunks run, because the
@@ -231,9 +187,6 @@ set max_slew 320.0
 # their RVT cells swapped to LVT, for at most this many rounds.
 set eco_setup_margin 15
 set eco_rounds 4
-
-# fill
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # clock arrivals along the spine
 # A partition's registers are reached at its clock pin's arrival plus the
@@ -292,7 +245,8 @@ proc clock_spread {file {single ""}} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::part_master} continue
         set box [$inst getBBox]
-        set column [expr {[regsub {\D*} [$inst getName] {}] % 4}]
+        regexp {\d+} [$inst getName] index
+        set column [expr {$index % 4}]
         dict set columns $column [list [$box xMin] [$box xMax]]
     }
     set lines {}
@@ -308,7 +262,8 @@ proc clock_spread {file {single ""}} {
             if {[$master getName] eq $::part_master} {
                 set view [view_insertion $corner [get_property $pin slew_max]]
                 lappend lines [format "clock %s partition %s pin %.1f view %.1f registers %.1f" $corner [$inst getName] $arrival $view [expr {$arrival + $view}]]
-                dict lappend groups "partition [regsub {\D*} [$inst getName] {}]" [expr {$arrival + $view}]
+                regexp {\d+} [$inst getName] index
+                dict lappend groups "partition $index" [expr {$arrival + $view}]
                 continue
             }
             if {[$master isBlock]} {
