@@ -165,6 +165,13 @@ foreach inst [$block getInsts] {
     set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
 }
 set bands [list [expr {round(($bottom + $sram_bottom) / 2 * $dbu)}] [expr {round(($sram_top + $top) / 2 * $dbu)}]]
+# The broadcast switches on every cycle of the virus load and takes 59% of
+# the top's own power. With every trunk of a band on one line, its buffers
+# stood about ten rows deep there, and that line carried the top's worst
+# drop (2.3% on VDD). The bits' trunks take turns on three lines across the
+# middle of the band. Eight lines over most of the band crowded out the
+# spine's other cells and cost timing.
+set trunk_line_step [expr {$trunk_band_share * ($sram_bottom - $bottom) * $dbu / ($trunk_lines - 1)}]
 set east_x [expr {round(([east_end_x] + $east_gap) * $dbu)}]
 set drop_offset [expr {round($drop_offset * $dbu)}]
 proc trunk_buffer {master name source x y} {
@@ -213,7 +220,8 @@ foreach net [$block getNets] {
         if {[$driver getGroup] eq "NULL"} { [$block findGroup east_end] addInst $driver }
     }
     set driver_y [lindex [$driver getLocation] 1]
-    set trunk_y [lindex $bands [expr {$driver_y > $middle * $dbu}]]
+    set trunk_y [expr {round([lindex $bands [expr {$driver_y > $middle * $dbu}]] + \
+        (($trunks % $trunk_lines) - ($trunk_lines - 1) / 2.0) * $trunk_line_step)}]
     set source [trunk_buffer $trunk_master ${stem}_trunk_east $net $east_x [expr {round($driver_y)}]]
     set last_x $east_x
     foreach column [lsort -integer -decreasing [dict keys $taps]] {

@@ -81,11 +81,13 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
+# M8 and M9 pairs take the kit's widest strap (2 um) with the 1 um spacing
+# that such wide straps need, so the pair centres stay where they were.
+set m8_strap_width 2.0
 set m8_strap_pitch 6.25
-set m9_strap_width 1.6
+set m9_strap_width 2.0
 set m9_strap_pitch 6.25
-set pair_spacing 1.4
+set pair_spacing 1.0
 # The chip's bump grid has a 50 um pitch with the unit's lower-left corner
 # midway between bumps, and VDD and VSS alternate in both directions.
 set bump_pitch 50.0
@@ -119,6 +121,8 @@ set column_buffer BUFx12f_ASAP7_75t_R
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set drop_buffer BUFx6f_ASAP7_75t_L
 set drop_offset 2.0
+set trunk_lines 3
+set trunk_band_share 0.3
 # The top's logic is small against the spine, so a low density keeps the
 # port registers and the spine's repeaters near their pins.
 set place_density 0.55

@@ -65,6 +65,9 @@ reason = "the layout swaps every flop for its mux-D scan twin and stitches the c
 
 [power]
 mode = "func"
+# the virus load: one phase's sending window, as the workload run prints it
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[allow]]
 what = "unread_input"

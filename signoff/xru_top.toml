@@ -113,6 +113,9 @@ reason = "the layout swaps the top's flops for their mux-D scan twins and stitch
 # build/xru_top/pdn/sources.toml, from which they are copied.
 [power]
 mode = "func"
+# the virus load: one phase's sending window, as the workload run prints it
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 sources.VDD = [
     ["M9", 17.250, 19.000], ["M9", 17.250, 22.000], ["M9", 17.250, 25.000],
     ["M9", 17.250, 28.000], ["M9", 17.250, 31.000], ["M9", 23.500, 19.000],
