@@ -1,13 +1,27 @@
 Ocarina-XRU integration notes
 =============================
 
-The XRU is a hard block of 650 x 250 um, and the chip places
-80 of them along the exchange, one for every sixteen compute tiles. Its
-exchange and sync pins are on the east edge, its tile pins on the north and
-south edges straight over the partition that serves them, and its register,
-test, clock and reset pins on the west edge. It routes signals on M1 to M7 and
-takes its supply on M8 and M9 from the bumps above it. What the unit does at
-its pins is given in the Ocarina-XRU interface specification.
+The XRU is a hard block of 650 x 250 um, and the chip places 80 of them along
+the exchange, one for every sixteen compute tiles. Its tile pins are on the
+north and south edges straight over the partition that serves them, its
+exchange and sync pins on the east edge, and its register, test, clock and
+reset pins on the west edge. The abstract obstructs M1 to M9 over the whole
+outline, so the chip routes nothing across the unit, and the unit takes its
+supply on M8 and M9 from the bumps above it. What the unit does at its pins is
+given in the Ocarina-XRU interface specification.
+
+Pins
+----
+
+The tables below are generated from the unit's LEF abstract by
+``flow/integration_pins.py``, which fails on a LEF that it cannot read or on a
+pin that it cannot place on exactly one edge. The lower partition row (0 to 3)
+has its tile pins on the south edge and carries lanes 0 to 7, and the upper row
+(4 to 7) has lanes 8 to 15 on the north edge. Partition ``k`` serves lanes
+``2k`` and ``2k+1``, so each run of tile pins holds two lanes, west to east.
+The ``xchg_in`` and ``xchg_out`` pins are interleaved along the whole east edge.
+
+.. include:: integration_pins.rst
 
 Clocks
 ------
@@ -15,171 +29,216 @@ Clocks
 ============  ========  ========================================================
 Clock         Period    What the chip must provide
 ============  ========  ========================================================
-``core_clk``  943 ps    the core clock, balanced for the unit's insertion delay
+``core_clk``  943 ps    the core clock
 ``axi_clk``   1,886 ps  ``core_clk`` divided by two from the same source, rising
-                        edges aligned, within 30 ps of ``core_clk`` at the ports
+                        edges aligned
 ``tck``       40 ns     the TAP's clock, asynchronous to both
 ============  ========  ========================================================
 
 Paths between ``core_clk`` and ``axi_clk`` are timed inside the unit, not
-synchronized. The unit's constraints add the 30 ps to the uncertainty between
-the two clocks in both directions, so the skew between the two ports must stay
-within 30 ps at every corner and in every mode. Crossings with ``tck`` go
-through synchronizers.
+synchronized. The functional constraints add 30 ps of port skew to the
+uncertainty between the two clocks in both directions (58 ps for setup and
+38 ps for hold), so the chip must keep the ``core_clk`` and ``axi_clk`` ports
+within 30 ps of each other at every corner. Crossings with ``tck`` go through
+synchronizers, and ``tck`` has no skew requirement in mission mode.
 
 Port budgets count from the mean clock arrival at the unit's port registers,
-which is also how sign-off checks them. The insertion delay inside the unit is
-therefore not part of any budget, and the chip's clock tree must balance it, so
-that the chip's own registers on these paths see the unit's registers on the
-same edge. On the routed unit (commit ``733a9eb``) the mean ``core_clk``
-arrival at the top's registers is 426 ps at SS and 274 ps at FF. The fast
-corner's figure shrinks less than the cell delays do, because wire delay does
-not shrink there. The ``axi_clk`` tree gets delay buffers at its root to meet
-the same mean arrival at SS. The unit's timing views (``make handoff``) carry
-these latencies.
+which is also how sign-off checks them, so the insertion delay inside the unit
+is not part of any budget. The chip's clock tree must balance it, so that the
+chip's registers on these paths see the unit's port registers on the same edge.
+The unit's timing views carry the insertion delay below, which
+``flow/integration_pins.py`` reads from their clock tree path tables at 40 ps
+of slew on the clock pin. The views hold the figures for other slews as well.
+The fast corner's figures shrink less than cell delays do, because ASAP7 has
+one set of wire parasitics for every corner.
+
+.. include:: integration_clocks.rst
+
+Port budgets
+------------
 
 The registers behind the ports sit next to their pins. The exchange and sync
 registers are at the east end, the tile ports are registered in the
 partitions directly under their pins, and the AXI slave and the test data
 register are at the west end.
 
-=========================  =========  ======  =======
-Ports                      Clock      Input   Output
-=========================  =========  ======  =======
-``xchg_in``, ``xchg_out``  core_clk   424 ps  472 ps
-``tile_*``                 core_clk   377 ps  377 ps
-``sync_*``                 core_clk   377 ps  377 ps
-``axi_*``                  axi_clk    755 ps  755 ps
-``tap_*``                  tck        20 ns   20 ns
-=========================  =========  ======  =======
+================================  =========  ======  =======
+Ports                             Clock      Input   Output
+================================  =========  ======  =======
+``xchg_in``, ``xchg_out``         core_clk   424 ps  472 ps
+``tile_*``                        core_clk   377 ps  377 ps
+``sync_*``, ``core_rst_n``        core_clk   377 ps  377 ps
+``scan_in``, ``scan_out``         core_clk   377 ps  377 ps
+``axi_*``, ``axi_rst_n``          axi_clk    755 ps  755 ps
+``tap_*``, ``tap_rst_n``          tck        20 ns   20 ns
+================================  =========  ======  =======
 
 The budgets are the delay outside the unit, measured from the mean clock
-arrival. Every input is modeled as driven by a ``BUFx4_ASAP7_75t_R`` and every
-output as loaded with 5 fF.
-
-Scan shift
-----------
-
-In shift mode every clock port runs as its own 10 ns clock, with ``scan_en``
-and ``scan_mode`` at 1. The unit has 16 chains from ``scan_in[i]`` to
-``scan_out[i]``, 3,175 flops long (chain 15 is 3,186), through the eight
-partitions and then the top. A chain that passes from one clock port to
-another goes through a lock-up latch, so the crossings do not depend on the
-clock ports being aligned. The chip must still keep the skew between the
-``core_clk``, ``axi_clk`` and ``tck`` ports within 100 ps in shift mode. The
-scan ports keep the tile budget of 377 ps against ``core_clk``. The test data
-register is not on the chains, and is tested through the TAP.
+arrival, with 0 ps as the minimum. Every input is modeled as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 5 fF. In shift mode the
+TAP ports get 5 ns, and every other port keeps its functional budget.
 
 Resets
 ------
 
-Each clock domain has its own synchronous, active-low reset (``core_rst_n``,
-``axi_rst_n``, ``tap_rst_n``). The minimum lengths and what each reset clears
-are given in the Ocarina-XRU interface specification, section Resets. Because
-the resets are synchronous, the minimum length is counted in edges of the
-reset's own clock, and that clock must run for the whole of it. The resets may
-be applied alone or together, in any order.
+Each clock domain has its own synchronous, active-low reset. What each reset
+clears and how the ports behave around it are given in the Ocarina-XRU
+interface specification, section Resets.
 
-The unit's ports accept nothing while the logic behind them is in reset, with
-the bounds given in the Ocarina-XRU interface specification. A core reset loses
-the current phase for this unit. At the next ``sync_done`` it asks for a repeat
-and vetoes it, so the network aborts the phase.
+==============  ============  ==============
+Reset           Clock         Minimum length
+==============  ============  ==============
+``core_rst_n``  ``core_clk``  8 cycles
+``axi_rst_n``   ``axi_clk``   4 cycles
+``tap_rst_n``   ``tck``       2 cycles
+==============  ============  ==============
 
-Sync network
-------------
+Because the resets are synchronous, the clock must run for the whole minimum
+length. The resets may be applied alone or together, in any order. The chip's
+reset tree and sync network must not reset a unit's core from the cycle of
+``sync_end`` to the cycle of its ``sync_done`` (interface specification,
+section Sync handshake and replay). The TAP's Test-Logic-Reset decode meets
+the ``tap_rst_n`` length whenever the controller stays in that state for two
+``tck`` cycles or more.
+
+Sync network and TAP
+--------------------
 
 The unit takes part in the chip's sync barrier through seven one-cycle pulses
-on ``core_clk`` at its east edge. The network must keep these rules, which the
-unit does not check:
+on ``core_clk`` at its east edge. The rules that the network must keep, which
+the unit does not check, are in the interface specification, section Sync
+handshake and replay.
 
-* ``sync_start`` marks cycle 0 of a phase. It comes no earlier than the cycle
-  after the last unit's ``sync_done`` of the previous phase, so no copy is
-  overwritten before the decision.
-* ``sync_end`` comes only when every tile is at the barrier, so that no send
-  or receive entry of the phase falls in its cycle or later.
-* Every unit answers ``sync_end`` with ``sync_done`` exactly 16 cycles later,
-  with its ``sync_replay_req`` and ``sync_replay_ok`` valid in that cycle.
-* After every unit's ``sync_done`` the network sends exactly one of
-  ``sync_start`` (no unit asked), ``sync_replay_ack`` (some unit asked, every
-  unit is ok and the retry limit is not reached) or ``sync_replay_abort``.
-  The retry count and its limit belong to the network, and the unit holds
-  neither.
-* The network must not reset a unit's core from the cycle of ``sync_end`` to
-  the cycle of its ``sync_done``, both included. A reset there loses the
-  ``sync_done``, and the network would wait for it indefinitely.
-* After ``sync_replay_ack`` in cycle ``a``, cycle 0 of the repeated phase is
-  cycle ``a+16`` for every unit, and the network releases the tiles' repeated
-  phase in that cycle. The tiles must rerun their ``tile_tx_valid`` schedule
-  exactly, cycle for cycle from cycle 0, while the unit supplies the stored
-  words and ignores ``tile_tx_data``. They discard what they received in the
-  phase (``tile_replay`` is asserted in cycle ``a+16``) and run their receive
-  schedule again from cycle 0.
+The 19-bit test data register sits behind one instruction of the chip's IEEE
+1149.1 TAP controller, which is outside the unit. The chip drives ``tap_sel``
+while that instruction is selected, and ``tap_capture``, ``tap_shift`` and
+``tap_update`` as the TAP's Capture-DR, Shift-DR and Update-DR decodes.
+``tap_tdo`` changes only after a rising edge of ``tck``, so the TAP retimes it
+onto TDO as usual. A BIST run takes about 5,200 ``core_clk`` cycles (5 us),
+about 125 ``tck`` cycles at 25 MHz. A run during traffic takes the SRAMs from
+the partitions, so the phase it overlaps cannot be repeated.
 
-TAP connection
---------------
+Scan
+----
 
-The test data register is 19 bits long and sits behind one instruction of the
-chip's IEEE 1149.1 TAP controller, which is outside the unit. The chip drives
-``tap_sel`` while that instruction is selected, and ``tap_capture``,
-``tap_shift`` and ``tap_update`` as the TAP's Capture-DR, Shift-DR and
-Update-DR state decodes. The unit samples them on rising edges of ``tck``.
-``tap_tdo`` is bit 0 of the shift register and changes only after a rising
-edge, so the TAP retimes it onto TDO as usual.
+In shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock port runs as
+its own 100 MHz clock. The unit has 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. Unit chain ``i`` runs through chain ``i`` of the partitions in
+the order 0, 1, 2, 3, 7, 6, 5, 4 and then through the top's chain ``i`` to
+``scan_out[i]``. The partition and unit chain lengths below are the scan shift
+check's figures (Own checks, section Scan shift), and the top's chains hold the
+rest, 50,811 scan flops in all.
 
-``tap_rst_n`` needs at least the two ``tck`` cycles that the interface
-specification gives, with ``tck`` running. The TAP's Test-Logic-Reset decode
-meets this whenever the controller stays in that state for two cycles or
-more. If ``tck`` is parked at power-up and the test data register is never
-reset, the core side still cannot start a test, because it acts only on a
-0-to-1 change of START.
+========================  ==============  ========
+Segment                   Chains 0 to 14  Chain 15
+========================  ==============  ========
+each partition's chain    358             355
+top's chain               311             346
+unit chain                3,175           3,186
+========================  ==============  ========
 
-A BIST run takes about 5,200 ``core_clk`` cycles (5 us), about 125 ``tck``
-cycles at 25 MHz, and the test program then reads DONE and FAIL. A run during
-traffic takes the SRAMs from the partitions, so the phase it overlaps cannot
-be repeated.
+The longest chain takes 3,186 shift cycles, about 32 us per load at 100 MHz.
+
+Chain 15 holds the 66 ``axi_clk`` flops of the register file, followed by the
+top's last eight ``core_clk`` flops, because a chain that ended on ``axi_clk``
+would leave ``scan_out[15]`` only half a core period in mission mode. Where
+the chain passes from ``core_clk`` to ``axi_clk`` and back, it goes through a
+lock-up latch (``DLLx1``, clocked by the launching flop's clock and transparent
+while that clock is low). These two latches are the only ones in the unit.
+The next flop then sees a new bit only after the launching clock falls, so
+each of the two crossings keeps about half the 10 ns shift period for setup
+and hold, whichever clock port comes first.
+
+The chip must keep the ``core_clk``, ``axi_clk`` and ``tck`` ports within
+100 ps of each other in shift mode. The shift constraints time the three
+clocks with their rising edges aligned, and the scan shift check runs the
+routed netlists with ``core_clk`` 100 ps after ``axi_clk`` and ``tck``. The
+check does not run ``core_clk`` early.
+
+The 32 ``tck`` flops of the test data register stay off the chains. The
+register is itself a shift register between ``tap_tdi`` and ``tap_tdo``, and
+the chip tests it through the TAP.
 
 Power
 -----
 
-The unit is fed from a bump array at 50 um pitch over its whole area,
-alternating VDD and VSS, through M9 and M8. The unit's outline is a multiple
-of the bump pitch, so that every copy sees the same bumps, and the analysis
-assumes the grid's first bump, a VDD one, 25 um from the unit's lower-left
-corner in both directions, with a 16 um pad that feeds every M9 strap of its
-net under it. The M8 and M9 straps come in VDD and VSS pairs every 6.25 um,
-one pair centred on each bump row and column. Static IR drop inside the unit is
-limited to 3% per rail at 1.25 times the power-virus power, which is 2.4% at
-the virus power. The partition takes 0.6% of that, from its M6 supply pins to
-its cells, and the top takes 1.8%, from the bumps to the partition pins and its
-own cells. The chip's drop up to the bumps is outside this budget. The virus
-activity comes from the testbench's workload run (``+test=workload``), in
-which every lane sends complementing words, every received word has one
-corrected bit and every SRAM writes on every cycle.
+The chip's bump grid has a 50 um pitch with 16 um pads, and VDD and VSS
+alternate in both directions, starting with a VDD bump 25 um from the unit's
+lower-left corner in x and y. The outline is a multiple of the bump pitch, so
+every copy of the unit sees the same bumps: 65 of them, 33 VDD and 32 VSS.
+Under them, M8 and M9 run as VDD and VSS pairs of 1.6 um straps at 6.25 um
+pitch, one pair centred on each bump row and column, and each pad feeds the
+M9 straps of its own net under it. Sign-off feeds the grid at the bump points
+that the top's sign-off configuration lists (``signoff/xru_top.toml``, 495
+VDD and 480 VSS points, five along each strap under a pad).
+
+Sign-off measures 289.9 mW for the whole unit at TT (0.70 V) on the
+testbench's workload run, the power virus, which comes to the currents below.
+Each partition counts with the 12.13 mW of its own run and each SRAM with
+4 mW. The figure is the top's ``power_mw`` in ``runs/signoff.csv``, from the
+layout of commit ``733a9eb``.
+
+==========================  ==============  ===================
+Current                     At virus power  At 1.25 times
+==========================  ==============  ===================
+per rail (VDD, VSS)         414 mA          518 mA
+per VDD bump, on average    12.6 mA         15.7 mA
+per VSS bump, on average    12.9 mA         16.2 mA
+==========================  ==============  ===================
+
+Static IR drop is limited to 3% per rail at 1.25 times the virus power, which
+is 2.4% at the virus power. The top takes 1.8% of that, from the bumps to the
+partitions' M6 pins and its own cells, and the partition takes 0.6%, from its
+M6 pins to its cells. The unit uses the 3% in full, so the chip may add
+nothing. The requirement holds only if the chip delivers the full supply at
+every bump, which is how sign-off analyses the unit.
+
+SRAMs
+-----
+
+The eight SRAMs (``fakeram_256x128``) are the kit's abstract memories. Their
+model has no power and a typical timing view only, so every power, IR-drop and
+timing figure that involves them is an estimate. Each SRAM is counted at
+4 mW, and the constraints of every mode derate its timing arcs by 10% each way
+(0.90 early, 1.10 late) at every corner. The unit's GDS has no layout for
+them, and the chip supplies its own.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the signed-off layout.
+``make handoff`` builds these views in ``build/handoff`` from the routed unit.
 
 ==========  ===================================================================
 View        Contents
 ==========  ===================================================================
-GDS         the unit with its partitions merged in (the SRAMs are the kit's
-            abstract memories without layout, and the chip supplies its own)
+GDS         the unit with its partitions merged in, without SRAM layout
 LEF         the unit's abstract with its outline, pins, routing obstructions
-            and supply pins
-Liberty     timing views of the unit at the slow and fast corners
+            and M9 supply pins
+Liberty     timing views of the unit at SS, TT and FF
 netlist     the final Verilog of the top and the partition
 SPEF        parasitics extracted from the final layout, for each corner
 SDC         the constraints of the three modes (``func``, ``shift``, ``bist``)
 ==========  ===================================================================
 
-Estimates
----------
+Sign-off status
+---------------
 
-The unit's outline and its clock insertion delay are estimates until layout
-and clock tree synthesis, and the plan's cell counts until the first
-synthesis. Every figure that involves the SRAMs stays an estimate, because
-their model is an abstract with typical timing only and no power. Each SRAM is
-counted at 4 mW in the IR analysis, so the unit's IR figures are estimates as
-well.
+This section states the README as of commit ``a87bfc8``, whose figures come
+from the layout of commit ``733a9eb`` (the partition from ``0ec4285``). It
+will be refreshed after the next whole sign-off run.
+
+=========  ====================================================================
+Level      Result
+=========  ====================================================================
+xru_part   SIGNOFF PASS, IR drop VDD 0.15% and VSS 0.18%
+xru_top    not signed off: clock-pin slew at TT is 77.9 ps against 60 ps on 45
+           of 5,045 clock pins, behind the leaf buffers that also clock the
+           SRAMs. Every other check passes, with setup +1.5 ps and hold
+           +6.8 ps in all three modes at SS, TT and FF, and IR drop VDD 1.58%
+           and VSS 1.72%.
+=========  ====================================================================
+
+Commit ``600336e`` gives each SRAM clock pin its own buffer to clear the slew,
+but has had no whole sign-off run yet. The generated tables on this page come
+from the abstract views of the layout of ``733a9eb``, before that change. The hand-off views are built but are not released
+while the top is not signed off.
