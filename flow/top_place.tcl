@@ -168,7 +168,7 @@ set bands [list [expr {round(($bottom + $sram_bottom) / 2 * $dbu)}] [expr {round
 # The broadcast switches on every cycle of the virus load and takes 59% of
 # the top's own power. With every trunk of a band on one line, its buffers
 # stood about ten rows deep there, and that line carried the top's worst
-# drop (2.3% on VDD). The bits' trunks take turns on three lines across the
+# drop (2.3% on VDD). The bits' trunks take turns on five lines across the
 # middle of the band. Eight lines over most of the band crowded out the
 # spine's other cells and cost timing.
 set trunk_line_step [expr {$trunk_band_share * ($sram_bottom - $bottom) * $dbu / ($trunk_lines - 1)}]

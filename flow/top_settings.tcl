@@ -121,8 +121,8 @@ set column_buffer BUFx12f_ASAP7_75t_R
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set drop_buffer BUFx6f_ASAP7_75t_L
 set drop_offset 2.0
-set trunk_lines 3
-set trunk_band_share 0.3
+set trunk_lines 5
+set trunk_band_share 0.45
 # The top's logic is small against the spine, so a low density keeps the
 # port registers and the spine's repeaters near their pins.
 set place_density 0.55
