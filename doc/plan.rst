@@ -446,8 +446,8 @@ without it.
 Partitions route M1 to M6 with their supply pins on M6, and the top routes to
 M7. M8 and M9 carry power from a bump array at 50 um pitch over the whole unit,
 alternating VDD and VSS, with M7 straps down to the partitions' M6 pins and the
-top's own grid. M8 and M9 run as VDD and VSS pairs of 1.6 um straps every
-6.25 um, one pair centred on each bump row and column, and each bump's 16 um
+top's own grid. M8 and M9 run as VDD and VSS pairs of 2 um straps (the kit's
+widest, 1 um apart) every 6.25 um, one pair centred on each bump row and column, and each bump's 16 um
 pad feeds the straps of its net under it. With one pair every 25 um on M9 the
 top's VDD drop was 4.94%. Inside a partition, M5 and M6 straps at 2.7 um pitch
 feed the M1 rails.
@@ -533,6 +533,19 @@ Over the 84 um of SRAM, M1 to M4 are blocked, and about a tenth of M6 goes to
 straps. At 70% use of the remaining tracks, a spine of height ``H`` gives 0.7 x
 ((H - 84)/0.048 + 0.9 x H/0.064) tracks, which is about 2,440 at ``H`` = 150
 um. The top's global routing with the real buses sets the final height.
+
+Each broadcast bit runs as one trunk from its register in the east fence,
+in the band of the spine above or below the SRAM pairs that is nearer its
+register, with a buffer at each partition column and one midway between,
+about 70 um apart. At a column the trunk buffer drives two drop buffers, one
+for each row's partition pin. The drop for the row in the bit's own band
+stands beside the trunk, and the drop for the far row stands at that row's
+pin, because the 130 um across the SRAM pairs gave the pin a 198 ps edge
+when the drop stood at the trunk, and the partition's input setup time
+follows that edge. The broadcast switches on every cycle of the virus load
+and takes 59% of the top's own power, so the trunks of a band take turns on
+five lines across the middle 45% of the band, rather than one line ten
+rows deep, which carried the top's worst drop.
 
 Pins of the unit
 ~~~~~~~~~~~~~~~~

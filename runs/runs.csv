@@ -19,3 +19,9 @@ top_route_split,0462345,xru_top,final,2.1,0.0,6.7,1471,0,10278.4,44.9,input hold
 top_route_inverter,uncommitted,xru_top,final,22.8,0.0,5.2,123,0,,,chains after the partitions; broadcast inverters fenced at their registers; 25 routed slew pins at a 60% split share
 top_route_eco,2106ac7,xru_top,final,19.6,0.0,6.7,128,0,10695.1,45.1,45% split share; 25 ps setup margin; one RVT register swapped to LVT on the routed database (-5.9 ps before)
 top_route_final,733a9eb,xru_top,final,18.8,0.0,6.9,128,0,10776.7,45.2,router from M2 up; long wires split from 35% of the slew limit; one register swapped to LVT; rebuilt from a clean clone with equal results
+top_closure_tree,600336e,xru_top,final,22.1,0.0,8.7,,0,10716.3,45.1,SRAM clock buffers of their own; east leaf buffers in the east fence; layout tool's own parasitics
+top_closure_extract,uncommitted,xru_top,final,17.3,0.0,1.3,,0,9783.9,44.6,open extractor's parasitics; far drops at their pins; fail bits at their collars; 25 ps setup margin; -69.0 ps before 710 Vt swaps
+top_closure_margins,4a514c7,xru_top,final,21.0,0.0,2.7,,0,10226.6,44.8,setup margin 50 ps; hold margin 20 ps; +6.9 ps before 26 Vt swaps; IR at the virus window VDD 2.30% and VSS 2.44% without partition power
+top_closure_lines8,uncommitted,xru_top,final,-13.9,-13.9,-2.9,,0,11083.6,45.4,broadcast trunks on eight lines over 60% of each band; 13415 electrical repair buffers; dropped
+top_closure_lines3,e6b215c,xru_top,final,34.6,0.0,9.7,157,0,10122.5,44.8,trunks on three lines over 30% of each band; M8 and M9 straps 2 um; -36.6 ps before 374 Vt swaps
+top_closure_lines5,uncommitted,xru_top,final,17.3,0.0,0.3,,0,9825.0,44.6,trunks on five lines over 45% of each band; M8 and M9 straps 2 um; -51.0 ps before 238 Vt swaps

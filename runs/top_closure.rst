@@ -1,8 +1,8 @@
 Top closure: clock-pin slew, parasitics and the worst paths
 ===========================================================
 
-Runs ``top_closure_tree`` to ``top_closure_margins``, commits ``600336e`` to
-``4a514c7``, on the partition of runs/part_route_second.rst (its layout is
+Runs ``top_closure_tree`` to ``top_closure_lines5``, commits ``600336e`` to
+``03d5f22``, on the partition of runs/part_route_second.rst (its layout is
 unchanged; its timing views are now written from the new parasitics).
 
 The whole sign-off of 733a9eb failed one check, the clock-pin slew at TT
@@ -107,12 +107,16 @@ top_route_final           733a9eb   +18.8*    0       +6.9    72,574
 top_closure_tree          600336e   +22.1*    0       +8.7    71,972
 top_closure_extract       uncommit. -74.7     -74.7   +1.3    65,726
 top_closure_margins       4a514c7   +21.0     0       +2.7    70,582
+top_closure_lines3        e6b215c   +34.6     0       +9.7    69,316
+top_closure_lines5        03d5f22   +17.3     0       +0.3    65,458
 ========================  ========  ========  ======  ======  ========
 
 (* the layout tool's own parasitics; the other rows are on the open
 extractor's. top_closure_extract had the drop and fail-bit moves but the old
 margins, and needed 710 Vt swaps on the routed database to reach +17.3 ps.
-top_closure_margins reads +6.9 ps before its 26 swaps.)
+top_closure_margins reads +6.9 ps before its 26 swaps, top_closure_lines3
+-36.6 ps before 374 and top_closure_lines5 -51.0 ps before 238. The lines
+belong to the next section.)
 
 Added cells and hold buffers
 ----------------------------
@@ -126,6 +130,42 @@ parasitics that allowance was wrong the other way (the routed inputs had
 62 ps of hold left), so it was removed, and the global-route repair leaves
 those inputs to the tree stage. They now keep 3.4 buffers a bit and 11.2 ps
 of hold at least. The plan's Measured sizes has the table by kind.
+
+IR drop at the virus load
+-------------------------
+
+Neither sign-off configuration named the workload's window, so power and IR
+drop had been averaged over the whole workload run, reset and barriers
+included. Both now take the sending window that the run prints
+(``window_start_ns`` to ``window_end_ns``, 668.6 to 901.6 ns), the virus load
+that the plan states. The partition's power went from 12.1 mW to 15.7 mW and
+its drop to 0.21% (VDD) and 0.19% (VSS), against its 0.6%.
+
+At the top the broadcast's trunk, relay and drop buffers take 125 to 128 mW
+of the top cells' 214 to 218 mW in the window, because every broadcast bit
+switches on every cycle of the virus load. The worst drop sat on them, on the
+one line of each band where the trunks of 576 bits stood about ten rows
+deep. The maps showed two lines along the spine, one in each band. The runs
+below are ``signoff run --only power,ir`` in the window. Those without the
+partitions' power count each partition at 0 mW, because a partial run has no
+partition run to take it from. The last column gives each partition its
+15.7 mW through ``macro_mw``, as the whole run does.
+
+=====================================  ==========  ==========  ==============
+Layout (top's share is 1.8%)           VDD         VSS         VDD, with
+                                                               partitions
+=====================================  ==========  ==========  ==============
+one trunk line a band, 4a514c7         2.30%       2.44%
+three lines, 2 um M8 and M9, e6b215c   1.74%       1.80%       1.81%
+five lines, 2 um M8 and M9, 03d5f22    1.55%       1.69%
+=====================================  ==========  ==========  ==============
+
+The worst cells are still broadcast buffers: ``_09103__trunk3`` at the east
+column's trunk line with three lines, and with five lines ``_09865__trunk1``
+(VDD) and the east fence's first trunk buffer ``_09257__trunk_east`` (VSS).
+Eight lines over most of the band crowded the spine, and the top then needed
+13,415 more electrical repair buffers and missed setup and hold, so it was
+dropped before its drop was measured.
 
 What was not run
 ----------------
