@@ -58,6 +58,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set clock ""
     set held ""
     set ended ""
+    set last ""
     while {$ended eq ""} {
         set loads [scan_loads $net SI]
         if {![llength $loads]} { set ended "an open net"; break }
@@ -79,6 +80,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
             set clock $next
             set held ""
+            set last $name
             incr length
             set net [[$target findITerm QN] getNet]
             if {$net eq "NULL"} { set ended "an open QN at $name" }
@@ -89,6 +91,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     if {$ended ne "scan_out\[$chain\]"} { fail "scan: chain $chain ends in $ended after $length flops" }
+    # A synchronizer's first stage may feed nothing but its second stage.
+    if {[string match *sync.stage1* $last]} { fail "scan: chain $chain ends on the synchronizer's first stage $last" }
     lappend lengths $length
 }
 

@@ -370,7 +370,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set axi [lsort -decreasing -integer -index 0 [dict get $groups axi]]
         set back [concat [lrange $back 0 end-8] $axi [lrange $back end-7 end]]
     }
-    lappend segments [concat $out [snake [lindex $east_slices $chain]] $back]
+    set segment [concat $out [snake [lindex $east_slices $chain]] $back]
+    # A chain that ended on a synchronizer's first stage would drive scan_out
+    # from it in mission mode, so the chain's last flop that is not one moves
+    # to its end.
+    set index [expr {[llength $segment] - 1}]
+    while {$index > 0 && [string match *sync.stage1* [[lindex $segment $index 2] getName]]} { incr index -1 }
+    set segment [concat [lreplace $segment $index $index] [list [lindex $segment $index]]]
+    lappend segments $segment
 }
 set lockup [[ord::get_db] findMaster $lockup_master]
 
