@@ -101,7 +101,12 @@ every ``SE``. On a copy of the placed DEF with that latch taken out it failed
 with "chain 15 ends in a change from axi_clk to core_clk ... without a
 lock-up latch". The partition's floorplan check traces its chains from
 ``scan_in[i]`` with the same script, and both checks fail on a latch that
-stands on no chain.
+stands on no chain. A chain must not end on a synchronizer's first stage,
+which would then drive ``scan_out`` in mission mode. The placed top of commit
+``03d5f22`` ended chain 9 on ``u_start_sync.stage1[1]``, which sign-off's
+crossing check failed, and the floorplan check, given this rule afterwards,
+failed on that placement with "chain 9 ends on the synchronizer's first
+stage".
 
 Four-state reset
 ----------------

@@ -57,10 +57,12 @@ one set of wire parasitics for every corner.
 Port budgets
 ------------
 
-The registers behind the ports sit next to their pins. The exchange and sync
-registers are at the east end, the tile ports are registered in the
-partitions directly under their pins, and the AXI slave and the test data
-register are at the west end.
+The exchange and sync registers sit at the east end beside their pins, and
+the tile ports are registered in the partitions directly under their pins.
+The test data register stands at the west end beside the TAP pins. The AXI
+slave and the register file sit in the spine between the first two partition
+columns, about 160 um from the west edge, which the AXI budget of 755 ps
+leaves room for.
 
 ================================  =========  ======  =======
 Ports                             Clock      Input   Output
@@ -206,19 +208,29 @@ them, and the chip supplies its own.
 Hand-off views
 --------------
 
-``make handoff`` builds these views in ``build/handoff`` from the routed unit.
+``make handoff`` gathers these views in ``build/handoff`` from the layouts
+that ``make signoff`` judged and from its two runs, and rebuilds nothing. It
+stops when an input is missing or when a GDS or DEF is not the file that its
+run judged, and ``manifest.rst`` there lists every file with the command and
+commit that made it.
 
-==========  ===================================================================
-View        Contents
-==========  ===================================================================
-GDS         the unit with its partitions merged in, without SRAM layout
-LEF         the unit's abstract with its outline, pins, routing obstructions
-            and M9 supply pins
-Liberty     timing views of the unit at SS, TT and FF
-netlist     the final Verilog of the top and the partition
-SPEF        parasitics extracted from the final layout, for each corner
-SDC         the constraints of the three modes (``func``, ``shift``, ``bist``)
-==========  ===================================================================
+=================  ============================================================
+View               Contents
+=================  ============================================================
+GDS                the unit with its partitions merged in, without SRAM layout
+LEF                the unit's and the partition's abstracts
+Liberty            timing views of the unit and of the partition at SS, TT and
+                   FF
+netlist            the final Verilog of the top and of the partition
+SPEF               one file per level, since ASAP7 has one set of extraction
+                   rules for every corner
+SDC                one file per mode (``func``, ``shift``, ``bist``) and corner,
+                   with the port references written out, each read back into
+                   a bare OpenSTA session with the views above
+activity           the virus activity of each level, over the window that
+                   power and IR drop used
+IR maps            the top's drop per rail
+=================  ============================================================
 
 Sign-off status
 ---------------
