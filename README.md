@@ -19,14 +19,16 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks beside them, and the
 exchange port registers in the east fence.
 
-**The design is not signed off.** The partition gives SIGNOFF PASS
-(runs/excerpts/xru_part_signoff.txt). The top's whole sign-off run on the
-final layout, commit `733a9eb` rebuilt from a clean clone, passes DRC, LVS,
-equivalence, slack and electrical checks in all three modes at SS, TT and
-FF, the port budgets and IR drop, and fails one check: clock-pin slew at TT,
-77.9 ps against 60 ps on 45 of 5,045 clock pins behind the leaf buffers that
-also clock the SRAMs (runs/excerpts/xru_top_signoff.txt). signoff/pending
-lists it with its cause.
+**The design is not signed off.** The partition gives SIGNOFF PASS in the
+release run, `make signoff` from a clean clone. The top's whole run of that
+release run, on commit `03d5f22`, failed the crossing check: top scan chain 9
+ended on a synchronizer's first stage (`u_start_sync.stage1[1]`), which then
+drove `scan_out[9]`. Commit `0c389dc` moves every such flop away from a
+chain's end and makes the floorplan check fail on one. Its whole run from a
+clean clone is in progress, and the README will give its verdict. On
+`03d5f22` the top's setup was +17.3 ps at SS and hold +4.5 ps at FF in every
+mode, DRC and LVS passed, and power and IR drop are now taken over the
+workload's sending window, the virus load (runs/top_closure.rst).
 
 ## Targets and results
 
@@ -81,11 +83,10 @@ own-checks`: scan shift through every chain, four-state reset, flat timing,
 clock spread, utilization and channels, SLVT share), all passing on the
 routed unit. All 18 rows of doc/design_review.rst are closed.
 
-Open: the top's clock-pin slew at TT on the SRAMs' leaf nets, the one row of
-signoff/pending. The fix is in the clock tree stage (give each SRAM clock pin
-a buffer of its own, or resize its leaf after the hook-up), followed by a
-whole sign-off run of the top. The hand-off views are built (`make
-handoff`) but are not released while the top is not signed off.
+Open: the top's whole sign-off run on `0c389dc` (the chain-end fix), and with
+it the release. The clock-pin slew of the earlier row is fixed in the tree
+stage (runs/top_closure.rst). The hand-off (`make handoff`) waits for that
+run.
 
 ## Using it
 
