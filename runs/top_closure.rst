@@ -78,6 +78,22 @@ On 733a9eb its parasitics equal sign-off's line for line, apart from the
 header. The repair margins then had to grow, because the global routes read
 the spine's longest wires up to 90 ps faster than the extracted routes.
 
+On the layout of 03d5f22, the first whole run after the change, the flow's
+final timing and sign-off's agree within the 5 ps that repair must be able to
+aim at:
+
+=================  =========  ========
+Figure             Flow       Sign-off
+=================  =========  ========
+setup at SS        +17.3 ps   +17.3 ps
+hold at FF         +0.3 ps    +4.5 ps
+=================  =========  ========
+
+(Sign-off in every mode; the flow times the functional mode. Both worst
+hold endpoints are the broadcast input ``xchg_in[284]`` into its register,
+and the 4.2 ps between them is the port reference, which the flow's timer
+takes from another register than sign-off's.)
+
 Worst paths
 -----------
 
