@@ -662,20 +662,20 @@ partition flops at the chosen depth         5,200               5,725
 partition cell area                         2,900 um2           2,459 um2
                                                                 synthesized,
                                                                 3,261 um2 routed
-top cells, without partitions               17,000              17,806
+top cells, without partitions               17,000              17,823
 chosen ALIGN_DEPTH                          8                   12
 partition outline                           135 x 40 um         137.43 x 45.90 um
 unit outline                                630 x 235 um        650 x 250 um
                                                                 (162,500 um2)
-routed cells, partition and top             not estimated       16,754 and 72,574
-routed cells, unit                          192,000 (the        206,606
+routed cells, partition and top             not estimated       16,754 and 68,113
+routed cells, unit                          192,000 (the        202,145
                                             requirement's)
 core_clk insertion delay, slow corner       550 ps              mean arrival
-                                                                426 ps at the
+                                                                419 ps at the
                                                                 top's registers
-core_clk insertion delay, fast corner       under 550 ps        mean arrival 274 ps
-spread between the spine's ends             60 ps at most       39.3 ps at SS,
-                                                                6.9 ps at FF
+core_clk insertion delay, fast corner       under 550 ps        mean arrival 267 ps
+spread between the spine's ends             60 ps at most       17.8 ps at SS,
+                                                                4.6 ps at FF
 ==========================================  ==================  ==================
 
 The requirement asks for about 22,000 cells per partition and lets the
@@ -684,29 +684,30 @@ the partition has about 13,000 cells, so ``ALIGN_DEPTH`` is set to 12, the
 nearest the design can come, and the planned size is corrected to the measured
 one rather than padded. With 12 slots ``SYNC_DONE_DELAY`` is 20 cycles and a
 hold of 12 to 15 is a schedule conflict. The routed unit holds 8 x 16,754
-partition cells plus 72,574 top cells, 206,606 in all, most of the top's share
+partition cells plus 68,113 top cells, 202,145 in all (layout of ``0c389dc``),
+most of the top's share
 being repeaters on the broadcast, port buffers and hold buffers.
 
 ``make top-cell-kinds`` sorts the cells that the top's flow adds after
 synthesis by the names that each stage gives them, and fails on a cell of
-no known kind. On the layout of commit ``4a514c7`` the top holds 70,598 cells
+no known kind. On the layout of commit ``0c389dc`` the top holds 68,129 cells
 without taps and fill. 17,822 of the 17,823 synthesized cells remain, and the
-flow added 52,776:
+flow added 50,307:
 
 =========================  ======  ======
 Kind                       Cells   Share
 =========================  ======  ======
-broadcast repeaters        19,584  37.1%
-setup repair               17,243  32.7%
-hold buffers               9,822   18.6%
-port buffers               4,092   7.8%
-electrical repair          1,014   1.9%
-scan                       584     1.1%
-clock tree                 367     0.7%
-long-wire slew buffers     66      0.1%
+broadcast repeaters        19,584  38.9%
+setup repair               14,692  29.2%
+hold buffers               9,897   19.7%
+port buffers               4,090   8.1%
+electrical repair          979     1.9%
+scan                       626     1.2%
+clock tree                 300     0.6%
+long-wire slew buffers     135     0.3%
 column buffers             4       0.0%
 tie cells                  0       0%
-added after synthesis      52,776  100%
+added after synthesis      50,307  100%
 =========================  ======  ======
 
 The broadcast takes 17 buffers for each of its 1,152 bits (one at the east
@@ -714,11 +715,11 @@ fence, then a relay, a trunk buffer and two drop buffers at each of the four
 columns). The clock tree row holds the tree builder's buffers, the delay
 buffers on the partitions' clock pins and at the ``axi_clk`` root, and the
 SRAMs' own clock buffers. The scan row holds two lock-up latches, the
-``scan_en`` buffer and the 581 repair buffers of the ``scan_en`` and
+``scan_en`` buffer and the 623 repair buffers of the ``scan_en`` and
 ``scan_mode`` trees. Given the partition's synthesized netlist in place of the
 top's, the report failed as it should, with 17,804 added cells of no kind.
 
-The hold buffers are mostly on the broadcast inputs (3,876, or 3.4 a bit).
+The hold buffers are mostly on the broadcast inputs (3,759, or 3.3 a bit).
 The input budget's minimum is 0 ps from the mean clock arrival, so each
 input needs its register's hold time and the 8 ps of uncertainty from its
 own wire, and they keep 11.2 ps of hold at least. Before, the repair on the

@@ -12,7 +12,7 @@ xru_part,excepted_endpoints,0
 xru_part,exceptions,4
 xru_part,hold_slack_ns,0.002168
 xru_part,period_ns,0.943
-xru_part,power_mw,12.1251
+xru_part,power_mw,15.7161
 xru_part,setup_slack_ns,0.022109
 xru_part,synth_cells,12977
 xru_part,timed_endpoints,23966
