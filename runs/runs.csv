@@ -25,3 +25,4 @@ top_closure_margins,4a514c7,xru_top,final,21.0,0.0,2.7,,0,10226.6,44.8,setup mar
 top_closure_lines8,uncommitted,xru_top,final,-13.9,-13.9,-2.9,,0,11083.6,45.4,broadcast trunks on eight lines over 60% of each band; 13415 electrical repair buffers; dropped
 top_closure_lines3,e6b215c,xru_top,final,34.6,0.0,9.7,157,0,10122.5,44.8,trunks on three lines over 30% of each band; M8 and M9 straps 2 um; -36.6 ps before 374 Vt swaps
 top_closure_lines5,uncommitted,xru_top,final,17.3,0.0,0.3,,0,9825.0,44.6,trunks on five lines over 45% of each band; M8 and M9 straps 2 um; -51.0 ps before 238 Vt swaps
+top_release,0c389dc,xru_top,final,20.4,0.0,13.0,91,0,10045.7,44.7,no chain ends on a synchronizer's first stage; +4.7 ps before 44 Vt swaps; the release run's whole top sign-off was stopped by the out-of-memory killer
