@@ -174,18 +174,18 @@ M9 straps of its own net under it. Sign-off feeds the grid at the bump points
 that the top's sign-off configuration lists (``signoff/xru_top.toml``, 495
 VDD and 480 VSS points, five along each strap under a pad).
 
-Sign-off measures 289.9 mW for the whole unit at TT (0.70 V) on the
-testbench's workload run, the power virus, which comes to the currents below.
-Each partition counts with the 12.13 mW of its own run and each SRAM with
-4 mW. The figure is the top's ``power_mw`` in ``runs/signoff.csv``, from the
-layout of commit ``733a9eb``.
+Sign-off measures 370.8 mW for the whole unit at TT (0.70 V) over the
+sending window of the testbench's workload run, the power virus, which comes
+to the currents below. Each partition counts with the 15.7 mW of its own run
+and each SRAM with 4 mW. The figure is from the top's power check on the
+layout of commit ``0c389dc`` (runs/release_1_0.rst).
 
 ==========================  ==============  ===================
 Current                     At virus power  At 1.25 times
 ==========================  ==============  ===================
-per rail (VDD, VSS)         414 mA          518 mA
-per VDD bump, on average    12.6 mA         15.7 mA
-per VSS bump, on average    12.9 mA         16.2 mA
+per rail (VDD, VSS)         530 mA          662 mA
+per VDD bump, on average    16.1 mA         20.1 mA
+per VSS bump, on average    16.6 mA         20.7 mA
 ==========================  ==============  ===================
 
 Static IR drop is limited to 3% per rail at 1.25 times the virus power, which
@@ -235,22 +235,13 @@ IR maps            the top's drop per rail
 Sign-off status
 ---------------
 
-This section states the README as of commit ``a87bfc8``, whose figures come
-from the layout of commit ``733a9eb`` (the partition from ``0ec4285``). It
-will be refreshed after the next whole sign-off run.
-
-=========  ====================================================================
-Level      Result
-=========  ====================================================================
-xru_part   SIGNOFF PASS, IR drop VDD 0.15% and VSS 0.18%
-xru_top    not signed off: clock-pin slew at TT is 77.9 ps against 60 ps on 45
-           of 5,045 clock pins, behind the leaf buffers that also clock the
-           SRAMs. Every other check passes, with setup +1.5 ps and hold
-           +6.8 ps in all three modes at SS, TT and FF, and IR drop VDD 1.58%
-           and VSS 1.72%.
-=========  ====================================================================
-
-Commit ``600336e`` gives each SRAM clock pin its own buffer to clear the slew,
-but has had no whole sign-off run yet. The generated tables on this page come
-from the abstract views of the layout of ``733a9eb``, before that change. The hand-off views are built but are not released
-while the top is not signed off.
+The unit is not signed off. On the layout of commit ``0c389dc`` the partition
+gives SIGNOFF PASS (also with ``--release``), with IR drop VDD 0.21% and VSS
+0.19% over the virus window. The top's whole run on that layout did not
+finish. Its checks run alone pass crossings, slack (setup +20.6 ps at SS,
+hold +6.7 ps at FF in every mode) and IR drop (VDD 1.70%, VSS 1.77% with the
+partitions' power, 370.8 mW for the unit), and fail electrical on 43
+scan-enable pins (371.8 ps against 320 ps at SS). The README and the release
+record give the details. The generated tables on this page come from the
+abstract views of ``03d5f22``, whose pins are those of ``0c389dc``, and the
+hand-off views are not released.
