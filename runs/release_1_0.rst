@@ -51,6 +51,10 @@ Results on the layout of 0c389dc
 Check                           Result
 ==============================  ==================================================
 xru_part, whole run             SIGNOFF PASS, 27 checks; with ``--release`` 28
+xru_top, whole run until it     lock, size, structure, design, equivalence, RTL
+stopped                         proof, bench, coverage, placement, gatesim (memory
+                                BIST through TCK on the final netlist), mutants,
+                                LVS and grid PASS
 xru_top crossings               PASS, 7 of 7 (the chain-end miss of ``03d5f22`` is
                                 gone)
 xru_top slack, electrical       slack PASS (54 items): setup +20.6 ps at SS,
@@ -75,7 +79,8 @@ coverage, RTL proof, bench, gatesim (memory BIST through TCK on the final
 netlist included), mutants, LVS, placement, DRC (default draw), grid, power,
 parasitics, electrical, slack (+17.3 ps setup at SS, +4.5 ps hold at FF in
 every mode), corners and macros before it stopped, and failed crossings
-(runs/excerpts/xru_top_signoff.txt).
+(runs/excerpts/xru_top_signoff.txt). The lines of the release run and of
+the single checks are in runs/excerpts/xru_top_release_signoff.txt.
 
 Not run or not finished: the top's whole run on ``0c389dc``, with its
 rebuilt, levels, goals, sdc, constrained, exceptions, routing and record

@@ -55,7 +55,7 @@ row names another commit.
 | Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19% | partition whole run |
 | Static IR drop, top | 1.8% per rail at the virus load | VDD 1.70%, VSS 1.77% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png); power 370.8 mW | `--only power,ir` with the partitions' 15.7 mW |
 | Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.39%, VSS 2.44%, worked by hand from the two runs above; the own check needs the top's whole-run report | doc/checks.rst |
-| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (`03d5f22`; its netlist differs from `0c389dc`'s only in scan order) | whole run of `03d5f22` |
+| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | the release run's top run, before it stopped |
 | Scan | every flop on a chain | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
 | DRC | no marker beyond a stock block's | 0 in each of three draws of 325 of 1,625 windows | whole run of `03d5f22`; seeds 2 and 3 on `0c389dc` |
 | Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition whole run |
