@@ -43,6 +43,7 @@ row names another commit.
 |---|---|---|---|
 | Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition whole run, SIGNOFF PASS |
 | Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +20.6 ps at SS, +206.6 at TT, +249.2 at FF; hold +42.4 at SS, +25.3 at TT, +6.7 at FF; the same in func and bist, and shift setup over 4.4 ns (PASS, 54 items) | `--only slack,electrical` |
+| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | **fails**: 43 scan-enable pins of the register file at 371.8 ps at SS (signoff/pending) | `--only slack,electrical` |
 | Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | not finished when this was written; a probe with TT Liberty on the extracted layout of `4a514c7` read 43.3 ps at worst (runs/top_closure.rst) | `--only clocks` |
 | Flat timing across the hierarchy | no negative slack | setup +20.7 ps at SS, hold +6.5 ps at FF | `make check-flat-timing` |
 | Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 17.8 ps at SS, 4.6 ps at FF | `make check-skew` |
