@@ -38,6 +38,74 @@ free_scan_controls global_routing
 set_false_path -hold -from [get_ports xchg_in*]
 repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -hold -from [get_ports xchg_in*]
+
+# scan-control trees over the slew limit
+# The scan controls are still free here, so their nets have slews.
+# A tree's nets are found from its port through buffers and inverters.
+proc scan_control_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set todo [lmap port $::scan_control_ports { [$block findBTerm $port] getNet }]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        regsub -all {[][]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {\\&} pattern
+        set pin [get_pins -quiet $pattern]
+        if {[llength $pin]} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+    return $worst
+}
+set slew_goal [expr {$max_slew * (1.0 - $slew_margin / 100.0)}]
+set scan_nets [scan_control_nets]
+set upsized 0
+for {set round 0} {$round < $scan_driver_rounds} {incr round} {
+    set over 0
+    set worst 0.0
+    foreach net $scan_nets {
+        set slew [net_worst_slew $net]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $slew_goal} continue
+        incr over
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} {
+            puts [format "scan controls: %s at %.1f ps has no cell driver" [$net getName] $slew]
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_[RLS])$} $master -> size suffix]} continue
+        set next [lindex $scan_driver_sizes [expr {[lsearch -exact $scan_driver_sizes $size] + 1}]]
+        if {$next eq "" || [lsearch -exact $scan_driver_sizes $size] < 0} {
+            puts [format "scan controls: %s at %.1f ps, %s cannot grow" [$net getName] $slew $master]
+            continue
+        }
+        replace_cell [$driver getName] $next$suffix
+        incr upsized
+        puts [format "scan controls: %s at %.1f ps, %s %s to %s" [$net getName] $slew [$driver getName] $master $next$suffix]
+    }
+    puts [format "scan controls: round %d, %d nets, %d over %.0f ps, worst %.1f ps" \
+        $round [llength $scan_nets] $over $slew_goal $worst]
+    if {!$over} break
+}
+puts "scan controls: $upsized drivers upsized"
+
 read_sdc $build/synth/synth.sdc
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -186,6 +186,16 @@ set slew_split_length 60.0
 set slew_split_share 0.35
 set max_slew 320.0
 
+# scan-control slew repair on the global routes
+# Setup repair runs with scan_en and scan_mode held by case analysis, so it
+# sees no slew on their trees and has left a BUFx2 driving 42 scan-enable
+# pins at 372 ps against the 320 ps limit. After the last timing repair,
+# each driver in those trees whose pins read over the limit less the slew
+# margin steps up this list, keeping its Vt, until none is over.
+set scan_control_ports {scan_en scan_mode}
+set scan_driver_sizes {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f}
+set scan_driver_rounds 4
+
 # routed setup repair
 # Paths within this margin of missing setup at SS on the extracted routes get
 # their RVT cells swapped to LVT, for at most this many rounds.
