@@ -23,16 +23,16 @@ xru_top,bench_rx_words_per_lane_cycle,1
 xru_top,bench_tx_words_per_lane_cycle,1
 xru_top,bench_window_end_ns,901.565
 xru_top,bench_window_start_ns,668.644
-xru_top,cell_area_um2,10776.7
+xru_top,cell_area_um2,10027.7
 xru_top,core_area_um2,160398
 xru_top,die_area_um2,162500
 xru_top,excepted_endpoints,114
 xru_top,exceptions,17
-xru_top,hold_slack_ns,0.00675
+xru_top,hold_slack_ns,0.008478
 xru_top,max_delays_ns,10.943
 xru_top,period_ns,0.943
-xru_top,power_mw,289.913
-xru_top,setup_slack_ns,0.001482
-xru_top,synth_cells,17790
+xru_top,power_mw,370.721
+xru_top,setup_slack_ns,0.026053
+xru_top,synth_cells,17807
 xru_top,timed_endpoints,75211
-xru_top,wire_length_um,2.58571e+06
+xru_top,wire_length_um,2.50786e+06
