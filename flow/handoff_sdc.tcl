@@ -27,8 +27,20 @@ read_spef $spef
 write_sdc $out.raw
 
 # The timer writes each budget against the register clock pin that
-# at_mean_arrival picked, nearest the mean arrival at this corner, so the SDC
-# needs no outside procedure.
+# at_mean_arrival picked, nearest the mean arrival at this corner. A bare
+# OpenSTA session may not see that register's rising arrival: in shift mode
+# scan_en holds the test enable of the clock gates ahead of the TDR and of the
+# AXI read data at 1, and OpenSTA then passes no rising edge through them, so
+# every budget against those registers lost its paths there (the TAP's and
+# the AXI ports' paths in shift mode). Each budget is therefore written as a number against the
+# clock alone: an input's delay gains the register's arrival (late for -max,
+# early for -min), and an output's loses it (early for -max, late for -min),
+# as the timer counts the reference pin for launch and capture.
+proc rising_arrival {clock pin} {
+    with_output_to_variable report [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} { error "no rising $clock arrival at $pin" }
+    return [list $early $late]
+}
 set references {}
 set lines {}
 set raw [open $out.raw]
@@ -37,20 +49,35 @@ while {[gets $raw line] >= 0} {
         error "write_sdc kept a source line: $line"
     }
     if {[string match "# generated-by*" $line] || [string match "# libraries:*" $line]} continue
-    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    if {[regexp {^set_(input|output)_delay (\S+) (.*)-clock \[get_clocks \{([^\}]+)\}\](.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} \
+            $line -> kind delay before clock middle pin after]} {
         dict set references $clock $pin
+        lassign [rising_arrival $clock $pin] early late
+        set sides {}
+        if {[string match "* -max *" " $middle $after "]} { lappend sides max }
+        if {[string match "* -min *" " $middle $after "]} { lappend sides min }
+        if {![llength $sides]} { error "budget without -min or -max: $line" }
+        if {[llength $sides] > 1} { error "budget with both -min and -max: $line" }
+        set side [lindex $sides 0]
+        if {$kind eq "input"} {
+            set shift [expr {$side eq "max" ? $late : $early}]
+        } else {
+            set shift [expr {-($side eq "max" ? $early : $late)}]
+        }
+        set line [format "set_%s_delay %.4f %s-clock \[get_clocks {%s}\]%s%s" \
+            $kind [expr {$delay + $shift}] $before $clock $middle $after]
     }
+    if {[string match "*-reference_pin*" $line]} { error "a budget kept its reference pin: $line" }
     lappend lines $line
 }
 close $raw
 
 set channel [open $out w]
 puts $channel "# xru_top, mode $mode, corner $corner (ps, fF)"
-puts $channel "# Port budgets count from the clock arrival at these registers (early:late):"
+puts $channel "# Port budgets include the clock arrival at these registers (early:late), as the timer measured it on the routed unit:"
 dict for {clock pin} $references {
-    with_output_to_variable report [list report_arrival -digits 1 $pin]
-    if {![regexp "\\($clock \\^\\) r (\\S+)" $report -> arrival]} { error "no rising $clock arrival at $pin" }
-    puts $channel "#   $clock $pin $arrival ps"
+    lassign [rising_arrival $clock $pin] early late
+    puts $channel "#   $clock $pin $early:$late ps"
 }
 puts $channel "set_units -time ps -capacitance fF"
 puts $channel [join $lines \n]
