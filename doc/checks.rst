@@ -21,10 +21,9 @@ and given to the same targets through these variables.
 Results
 -------
 
-The figures below come from the routed partition of commit ``0ec4285``, whose
-layout the final flow rebuilds unchanged, and the routed top of commit
-``0c389dc``. Every check passed except ``check-ir-hierarchy``, which has no
-whole-run report of the top to read (see below).
+The figures below come from ``make own-checks`` at the end of ``make
+signoff`` in a clean clone of commit ``a42059b``, the release layout
+(runs/release_1_0.rst). Every check passed.
 
 =================  ===========================  ===============  ========
 Target             Figure                       Limit            Measured
@@ -34,19 +33,21 @@ check-scan-shift   scan_chain_flops, unit       every scan flop  50,811
 check-scan-shift   scan_broken_chains           0                0
 check-four-state   four_state_unknown_samples   0                0
 check-flat-timing  flat_setup_inside_SS_ps      0 or more        70.0
-check-flat-timing  flat_setup_crossing_SS_ps    0 or more        65.0
-check-flat-timing  flat_setup_top_SS_ps         0 or more        20.7
-check-flat-timing  flat_setup_unit_SS_ps        0 or more        20.7
+check-flat-timing  flat_setup_crossing_SS_ps    0 or more        74.4
+check-flat-timing  flat_setup_top_SS_ps         0 or more        26.0
+check-flat-timing  flat_setup_unit_SS_ps        0 or more        26.0
 check-flat-timing  flat_hold_inside_FF_ps       0 or more        6.5
-check-flat-timing  flat_hold_crossing_FF_ps     0 or more        18.1
-check-flat-timing  flat_hold_top_FF_ps          0 or more        13.4
-check-skew         clock_spine_spread_SS_ps     60 or less       17.8
-check-skew         clock_spine_spread_FF_ps     60 or less       4.6
-check-skew         clock_insertion_max_SS_ps    none             438.7
-check-skew         clock_insertion_max_FF_ps    none             286.3
+check-flat-timing  flat_hold_crossing_FF_ps     0 or more        12.4
+check-flat-timing  flat_hold_top_FF_ps          0 or more        15.3
+check-skew         clock_spine_spread_SS_ps     60 or less       18.5
+check-skew         clock_spine_spread_FF_ps     60 or less       3.8
+check-skew         clock_insertion_max_SS_ps    none             440.8
+check-skew         clock_insertion_max_FF_ps    none             287.4
 check-utilization  partition_utilization_pct    52 to 56         55.5
 check-utilization  channel_width_max_um         10 or less       8.01
 check-slvt         slvt_share_unit_pct          28 or less       0.0
+check-ir-hierarchy ir_drop_unit_VDD_pct         3 or less        2.403
+check-ir-hierarchy ir_drop_unit_VSS_pct         3 or less        2.451
 =================  ===========================  ===============  ========
 
 The earlier routed runs failed two of these. Flat setup at SS missed by up to
@@ -206,7 +207,7 @@ SLVT share
 flavour, leaving out tap, fill and decap cells and the macros, and reports
 the share of SLVT cells (names ending in ``_SL``) for the partition, the top
 and the unit (eight partitions and the top). Each must be 28% or less. Neither
-level uses SLVT cells (layout of ``0c389dc``).
+level uses SLVT cells (layout of ``a42059b``).
 It was seen to fail on a copy of the partition netlist with every RVT buffer
 renamed to SLVT, which gave 30.4%.
 
@@ -228,20 +229,23 @@ level, an ir check that did not run, a missing rail or a drop that it cannot
 read fails the check. Adding the worst drop of each level is pessimistic,
 since the partition's worst cell need not lie under the top's worst pin.
 
-On the layout of commit ``0c389dc`` the partition's whole run gives VDD
-0.210% and VSS 0.186% over the virus window. The top's whole run on that
-layout did not finish, so there is no top report, and ``make
-check-ir-hierarchy`` fails as it cannot run:
+In ``make signoff`` from a clean clone of commit ``a42059b`` the check read
+both whole runs' reports and passed:
+
+.. code-block:: text
+
+   check: VDD partition 0.210%, top 1.712%, 2.403% at 1.25 times the virus power
+   check: VSS partition 0.186%, top 1.775%, 2.451% at 1.25 times the virus power
+   check: each SRAM counts at 4 mW, an estimate, because its abstract model has no power
+   check: IR drop at most 3% on every rail at 1.25 times the virus power
+
+Before that run there was no whole-run report of the top on the final layout,
+and the check failed as it could not run:
 
 .. code-block:: text
 
    check: FAIL cannot run, cannot read build/signoff/xru_top/report.json: No such file or directory
 
-A run of the top's power and IR checks alone on that layout, with each
-partition at the 15.7 mW of its own run, read VDD 1.698% and VSS 1.769%, so
-the unit would come to (0.210 + 1.698) x 1.25 = 2.39% on VDD and
-(0.186 + 1.769) x 1.25 = 2.44% on VSS, against 3%. That sum is worked here by
-hand, since the check reads only a whole run's report (runs/release_1_0.rst).
 With a stand-in top report (``tests/cases/ir_hierarchy/top_last_run.json``)
 that holds the drops of the whole top run of ``733a9eb``, which averaged the
 whole workload run rather than its sending window, the check passes:

@@ -174,17 +174,17 @@ M9 straps of its own net under it. Sign-off feeds the grid at the bump points
 that the top's sign-off configuration lists (``signoff/xru_top.toml``, 495
 VDD and 480 VSS points, five along each strap under a pad).
 
-Sign-off measures 370.8 mW for the whole unit at TT (0.70 V) over the
+Sign-off measures 370.7 mW for the whole unit at TT (0.70 V) over the
 sending window of the testbench's workload run, the power virus, which comes
 to the currents below. Each partition counts with the 15.7 mW of its own run
-and each SRAM with 4 mW. The figure is from the top's power check on the
-layout of commit ``0c389dc`` (runs/release_1_0.rst).
+and each SRAM with 4 mW. The figure is from the top's whole run on the
+layout of commit ``a42059b`` (runs/release_1_0.rst).
 
 ==========================  ==============  ===================
 Current                     At virus power  At 1.25 times
 ==========================  ==============  ===================
 per rail (VDD, VSS)         530 mA          662 mA
-per VDD bump, on average    16.1 mA         20.1 mA
+per VDD bump, on average    16.0 mA         20.1 mA
 per VSS bump, on average    16.6 mA         20.7 mA
 ==========================  ==============  ===================
 
@@ -235,13 +235,17 @@ IR maps            the top's drop per rail
 Sign-off status
 ---------------
 
-The unit is not signed off. On the layout of commit ``0c389dc`` the partition
-gives SIGNOFF PASS (also with ``--release``), with IR drop VDD 0.21% and VSS
-0.19% over the virus window. The top's whole run on that layout did not
-finish. Its checks run alone pass crossings, slack (setup +20.6 ps at SS,
-hold +6.7 ps at FF in every mode) and IR drop (VDD 1.70%, VSS 1.77% with the
-partitions' power, 370.8 mW for the unit), and fail electrical on 43
-scan-enable pins (371.8 ps against 320 ps at SS). The README and the release
-record give the details. The generated tables on this page come from the
-abstract views of ``03d5f22``, whose pins are those of ``0c389dc``, and the
-hand-off views are not released.
+``make signoff`` from a clean clone of commit ``a42059b`` gives SIGNOFF PASS
+at both levels: the partition with 27 checks and the top with 29, and the
+project's own checks pass. Setup at SS is +22.1 ps in the partition and
++26.1 ps at the top, hold at FF +2.2 ps and +8.5 ps, in every mode. IR drop
+over the virus window is VDD 0.21% and VSS 0.19% in the partition and VDD
+1.71% and VSS 1.78% at the top, 2.40% and 2.45% for the unit at 1.25 times
+the virus power. The partition also passes ``signoff run --release``. The
+README and the release record give the details and what is still open.
+On that layout ``make handoff`` gathers the layout, abstracts, timing views,
+netlists and SPEF, and every mode's SDC reads alone at every corner, but it
+stops at the top's activity file: in a bare OpenSTA session 39,678 of its
+196,181 entries, pins in the cones that the partitions' and SRAMs' outputs
+drive among them, do not take, so the hand-off is not complete. The
+generated tables on this page come from the abstract views of that layout.

@@ -651,7 +651,9 @@ The first synthesis and placement replaced the estimates below. Cell counts
 are the synthesized netlists at SS with registers kept (``make part-synth``,
 ``make top-synth``), and the outlines are the floorplan scripts' results. The
 synthesis figures come from commit ``a4942b7``, the routed figures from commits
-``0ec4285`` (partition) and ``733a9eb`` (top).
+``0ec4285`` (partition) and ``733a9eb`` (top); the routed cell counts,
+clock arrivals and added cells below are of the release layout, commit
+``a42059b``.
 
 ==========================================  ==================  ==================
 Figure                                      Plan (estimate)     Measured
@@ -667,15 +669,15 @@ chosen ALIGN_DEPTH                          8                   12
 partition outline                           135 x 40 um         137.43 x 45.90 um
 unit outline                                630 x 235 um        650 x 250 um
                                                                 (162,500 um2)
-routed cells, partition and top             not estimated       16,754 and 68,113
-routed cells, unit                          192,000 (the        202,145
+routed cells, partition and top             not estimated       16,754 and 68,009
+routed cells, unit                          192,000 (the        202,041
                                             requirement's)
 core_clk insertion delay, slow corner       550 ps              mean arrival
-                                                                419 ps at the
+                                                                421 ps at the
                                                                 top's registers
-core_clk insertion delay, fast corner       under 550 ps        mean arrival 267 ps
-spread between the spine's ends             60 ps at most       17.8 ps at SS,
-                                                                4.6 ps at FF
+core_clk insertion delay, fast corner       under 550 ps        mean arrival 268 ps
+spread between the spine's ends             60 ps at most       18.5 ps at SS,
+                                                                3.8 ps at FF
 ==========================================  ==================  ==================
 
 The requirement asks for about 22,000 cells per partition and lets the
@@ -684,30 +686,30 @@ the partition has about 13,000 cells, so ``ALIGN_DEPTH`` is set to 12, the
 nearest the design can come, and the planned size is corrected to the measured
 one rather than padded. With 12 slots ``SYNC_DONE_DELAY`` is 20 cycles and a
 hold of 12 to 15 is a schedule conflict. The routed unit holds 8 x 16,754
-partition cells plus 68,113 top cells, 202,145 in all (layout of ``0c389dc``),
+partition cells plus 68,009 top cells, 202,041 in all (layout of ``a42059b``),
 most of the top's share
 being repeaters on the broadcast, port buffers and hold buffers.
 
 ``make top-cell-kinds`` sorts the cells that the top's flow adds after
 synthesis by the names that each stage gives them, and fails on a cell of
-no known kind. On the layout of commit ``0c389dc`` the top holds 68,129 cells
+no known kind. On the layout of commit ``a42059b`` the top holds 68,025 cells
 without taps and fill. 17,822 of the 17,823 synthesized cells remain, and the
-flow added 50,307:
+flow added 50,203:
 
 =========================  ======  ======
 Kind                       Cells   Share
 =========================  ======  ======
-broadcast repeaters        19,584  38.9%
-setup repair               14,692  29.2%
+broadcast repeaters        19,584  39.0%
+setup repair               14,692  29.3%
 hold buffers               9,897   19.7%
 port buffers               4,090   8.1%
-electrical repair          979     1.9%
+electrical repair          979     2.0%
 scan                       626     1.2%
 clock tree                 300     0.6%
-long-wire slew buffers     135     0.3%
+long-wire slew buffers     31      0.1%
 column buffers             4       0.0%
 tie cells                  0       0%
-added after synthesis      50,307  100%
+added after synthesis      50,203  100%
 =========================  ======  ======
 
 The broadcast takes 17 buffers for each of its 1,152 bits (one at the east

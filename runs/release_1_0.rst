@@ -1,88 +1,136 @@
 Release 1.0 run
 ===============
 
-Release 1.0 has not gone out. Its run, ``make signoff`` from a clean clone of
-commit ``0c389dc``, finished the partition but not the top, so neither the
-unit's verdict nor ``make handoff`` exists for it. This record gives what
-was run on that commit's layout, what ended and what did not.
+The release layout is that of commit ``a42059b``. Its ``make signoff``, from
+a clean clone, gave SIGNOFF PASS at both levels and passed the project's own
+checks. Commit ``5d949e4`` adds only the top's recorded figures
+(runs/signoff.csv) from that run; the release runs below ran from it, on the
+same build. This record gives what was run, how long it took and what came
+out.
 
 Commands
 --------
 
-All from a clean clone of ``0c389dc`` with ``build`` a link to an empty
+All from a clean clone of ``a42059b`` with ``build`` a link to an empty
 folder::
 
     make signoff THREADS=8 PART_SIGNOFF_FLAGS=--record TOP_SIGNOFF_FLAGS=--record
+
+then, with the clone moved on to ``5d949e4``::
+
     signoff run signoff/xru_part.toml --release --out build/signoff/xru_part_release -j 4
-
-and, once the top's whole run had stopped, on the same build::
-
-    signoff run signoff/xru_top.toml --only crossings --out build/signoff/top_crossings -j 4
-    signoff run signoff/xru_top.toml --only slack,electrical --out build/signoff/top_slack -j 4
-    signoff run signoff/xru_top.toml --only clocks --out build/signoff/top_clocks -j 4
-    signoff run signoff/xru_top_eval.toml --only power,ir --out build/signoff/top_ir -j 4
-
-``xru_top_eval.toml`` is an uncommitted copy of the top's configuration with
-``macro_mw.xru_part = 15.716``, the partition's power from its own whole run,
-because a run of single checks has no partition run to take it from. The DRC
-draws ran from the working tree's build of the same commit, whose DEF is the
-clone's byte for byte::
-
+    signoff run signoff/xru_top.toml --release --out build/signoff/xru_top_release -j 8
+    make top-abstract THREADS=8
+    make handoff THREADS=4
     signoff run signoff/xru_top.toml --only drc --seed 2 --out build/signoff/drc_seed2 -j 2
     signoff run signoff/xru_top.toml --only drc --seed 3 --out build/signoff/drc_seed3 -j 2
 
-What happened
--------------
+The partition's ``--release`` run started once ``make signoff`` had finished
+the partition, beside the top's whole run; the DRC draws ran beside the top's
+runs, one at a time. ``make handoff`` ran with ``flow/handoff_sdc.tcl`` of
+the commit that follows this record's figures, which writes the port budgets
+as numbers (see below); it reads the layout and runs and changes neither.
 
-The partition's flow took a minute and its whole run 17 minutes (SIGNOFF
-PASS, 27 checks, figures recorded), and its ``--release`` run 26 minutes
-beside other runs (SIGNOFF PASS, 28 checks, the record included). The top's flow took 8 minutes. The
-top's whole run then stopped after 46 minutes with grid, LVS and placement
-passed: the machine's out-of-memory killer ended the sign-off command, which
-held 20 GB, while a second whole run of the top (commit ``03d5f22``) and two
-DRC draws shared the machine. That second run had been stopped the same way
-20 minutes earlier, about two hours in. A whole run of the top needs the
-machine to itself.
+While ``make signoff`` built and judged the partition and began the top's
+whole run, the same commit's layout, built in a second folder whose DEF
+equals the clean clone's byte for byte, was judged by single checks: ``--only slack,electrical,clocks`` (slack and electrical PASS in 40
+minutes, clocks PASS in 104) and ``--only power,ir`` with each partition at
+its 15.7 mW (PASS, VDD 1.712%, VSS 1.775%, 35 minutes).
 
-Results on the layout of 0c389dc
---------------------------------
+Time
+----
+
+=============================================  =======================================
+Step                                           Wall clock
+=============================================  =======================================
+``make signoff``, in all                       177 minutes
+partition flow and whole run (in the above)    12 minutes
+top flow (in the above)                        6 minutes
+top whole run (in the above)                   157 minutes (9,429 s to its last check)
+own checks (in the above)                      1 minute
+partition ``--release``                        22 minutes
+DRC draw, seed 2                               89 minutes at 2 cores
+=============================================  =======================================
+
+A whole run of the top held about 20 GB of memory on the earlier attempt
+(below), so only one whole top run ran at a time.
+
+Verdicts
+--------
 
 ==============================  ==================================================
-Check                           Result
+Run                             Result
 ==============================  ==================================================
-xru_part, whole run             SIGNOFF PASS, 27 checks; with ``--release`` 28
-xru_top, whole run until it     lock, size, structure, design, equivalence, RTL
-stopped                         proof, bench, coverage, placement, gatesim (memory
-                                BIST through TCK on the final netlist), mutants,
-                                LVS and grid PASS
-xru_top crossings               PASS, 7 of 7 (the chain-end miss of ``03d5f22`` is
-                                gone)
-xru_top slack, electrical       slack PASS (54 items): setup +20.6 ps at SS,
-                                hold +6.7 ps at FF, every mode. electrical
-                                FAIL: 43 scan-enable pins at 371.8 ps against
-                                320 ps at SS (signoff/pending)
-xru_top clocks                  not finished when this record was written
-xru_top power and IR drop       PASS: VDD 1.698%, VSS 1.769% against 1.8%,
-                                with each partition at 15.7 mW; 370.8 mW
-xru_top DRC, seeds 2 and 3      PASS each, 325 of 1,625 windows a draw, no
-                                judged marker (326,063 and 328,690 markers in
-                                rules that stock blocks break too)
-own checks                      scan shift, four-state, flat timing, clock
-                                spread, utilization and SLVT pass;
-                                ``check-ir-hierarchy`` cannot run without the
-                                top's whole-run report, so it fails
+xru_part, whole run             SIGNOFF PASS, 27 checks, figures recorded
+xru_part, ``--release``         SIGNOFF PASS, 28 checks (the record included)
+xru_top, whole run              SIGNOFF PASS, 29 checks, figures recorded
+xru_top, ``--release``          still running when this record was written
+own checks                      all pass, ``check-ir-hierarchy`` included
+xru_top DRC, seed 2             PASS, 325 of 1,625 windows, no judged marker
+                                (325,753 markers in 16 rules that stock blocks
+                                break too)
+xru_top DRC, seed 3             still running when this record was written
+``make handoff``                stops at the top's activity check (below)
 ==============================  ==================================================
 
-The whole run of ``03d5f22`` (the same flow but for the scan chain order at
-the west end) had passed lock, size, structure, design, equivalence,
-coverage, RTL proof, bench, gatesim (memory BIST through TCK on the final
-netlist included), mutants, LVS, placement, DRC (default draw), grid, power,
-parasitics, electrical, slack (+17.3 ps setup at SS, +4.5 ps hold at FF in
-every mode), corners and macros before it stopped, and failed crossings
-(runs/excerpts/xru_top_signoff.txt). The lines of the release run and of
-the single checks are in runs/excerpts/xru_top_release_signoff.txt.
+Figures
+-------
 
-Not run or not finished: the top's whole run on ``0c389dc``, with its
-rebuilt, levels, goals, sdc, constrained, exceptions, routing and record
-checks; ``signoff run --release`` on the top; ``make handoff``. The README
-says that the unit is not signed off.
+====================================  ==============  ==============
+Figure                                xru_part        xru_top
+====================================  ==============  ==============
+setup at SS, every mode               +22.1 ps        +26.1 ps
+hold at FF, every mode                +2.2 ps         +8.5 ps
+hold at SS / TT                       +14.0 / +16.3   +43.4 / +27.2
+shift setup at SS                     +9.08 ns        +4.46 ns
+clock-pin slew at TT, worst           36.2 ps         38.1 ps
+worst signal slew at SS               under 320 ps    250.2 ps
+DRC, judged markers                   0               0
+LVS                                   clean           clean, 75,387 nets
+IR drop VDD / VSS                     0.21 / 0.19%    1.71 / 1.78%
+power over the virus window           15.7 mW         370.7 mW (unit)
+placed cells                          16,754          68,009
+====================================  ==============  ==============
+
+Across the hierarchy at 1.25 times the virus power (``check-ir-hierarchy``):
+VDD 2.403%, VSS 2.451%, against 3%. The logs of both whole runs and of the
+partition's ``--release`` run are in runs/excerpts/.
+
+Hand-off
+--------
+
+``make handoff`` confirmed that the GDS and DEF of each level are the files
+that the whole runs judged, gathered the unit GDS, both levels' LEF,
+Liberty at SS, TT and FF, netlists and SPEF, and read each into a bare
+OpenSTA session. Every mode's SDC (func, shift, bist) at every corner read
+alone with no warning and timed within 10 ps of the mode's own constraints
+(worst difference 2.9 ps, setup at FF). The partition's activity file took
+on all 72,911 of its pins.
+
+The first attempt failed the shift-mode SDC at SS: the hand-off SDC read
+4,887 ps of setup slack against 4,636 ps with the mode's own constraints. In
+shift mode ``scan_en`` holds the test enable of the clock gates ahead of the
+TDR and of the AXI read data at 1, OpenSTA then passes no rising edge through
+them, and the budgets written against those registers as reference pins lost
+every path from the TAP and AXI ports. The budgets are now written as numbers
+that include the reference register's arrival, and the shift SDC reads
+4,637.1 ps against 4,635.8 ps.
+
+The top's activity file does not pass: in a bare OpenSTA session 39,678 of
+its 196,181 entries do not take (``get_property activity`` reports them
+unknown even after ``set_power_activity``), among them pins on the buffer
+chains that the partitions' outputs drive, such as ``rebuffer7605`` to
+``rebuffer7607`` behind ``u_part*/ret_we``. The cause is not found, so the
+IR maps, the manifest and the hand-off are not complete, and release 1.0 has
+not gone out. The IR maps in runs/ were drawn from the top's whole run with
+``make ir-maps``.
+
+Earlier attempt
+---------------
+
+The release run of ``0c389dc`` finished the partition but not the top: the
+machine's out-of-memory killer stopped the top's sign-off command, which held
+20 GB, while a second whole run of the top and two DRC draws shared the
+machine. Its checks run alone then passed crossings, slack, power and IR,
+and failed electrical on 43 scan-enable pins at 371.8 ps against 320 ps,
+which ``a42059b`` fixed (runs/top_closure.rst).

@@ -26,3 +26,4 @@ top_closure_lines8,uncommitted,xru_top,final,-13.9,-13.9,-2.9,,0,11083.6,45.4,br
 top_closure_lines3,e6b215c,xru_top,final,34.6,0.0,9.7,157,0,10122.5,44.8,trunks on three lines over 30% of each band; M8 and M9 straps 2 um; -36.6 ps before 374 Vt swaps
 top_closure_lines5,uncommitted,xru_top,final,17.3,0.0,0.3,,0,9825.0,44.6,trunks on five lines over 45% of each band; M8 and M9 straps 2 um; -51.0 ps before 238 Vt swaps
 top_release,0c389dc,xru_top,final,20.4,0.0,13.0,91,0,10045.7,44.7,no chain ends on a synchronizer's first stage; +4.7 ps before 44 Vt swaps; the release run's whole top sign-off was stopped by the out-of-memory killer
+top_scan_slew,a42059b,xru_top,final,25.6,0.0,12.4,84,0,10027.7,44.7,scan_en and scan_mode tree drivers over 288 ps upsized after the global-route repair (3); +11.3 ps before 34 Vt swaps; sign-off slack electrical clocks power and IR pass

@@ -183,11 +183,54 @@ Eight lines over most of the band crowded the spine, and the top then needed
 13,415 more electrical repair buffers and missed setup and hold, so it was
 dropped before its drop was measured.
 
+Scan-enable slew
+----------------
+
+Run ``top_scan_slew``, commit ``a42059b``. On the layout of ``0c389dc``
+sign-off's electrical check failed 43 pins at 371.8 ps against 320 ps at SS:
+the scan-enable pins of 36 register-file counter flops and five buffers of the
+scan-enable tree, all on one net driven by ``rebuffer5216``, a BUFx2 that setup
+repair had put in after placement (the placement DEF marks it as a timing
+repair's). Setup repair runs with ``scan_en`` and ``scan_mode`` held by case
+analysis, and with them held the timer gives their nets no slew, so nothing
+after it saw the net. A probe on that layout read 374.7 ps on the placement
+estimate and 371.6 ps on the extracted routes, so the estimate was not the
+cause.
+
+The global-route stage now walks the two trees from their ports through
+buffers and inverters after its last timing repair, while the scan controls
+are still free, and steps each driver whose pins read over 288 ps (the limit
+less the 10% slew margin) up the buffer sizes, keeping its Vt. On the new
+layout it upsized three drivers: ``rebuffer5216`` to BUFx3 (384.3 ps on the
+global routes before), and ``rebuffer25908``, a long net, from BUFx8 to
+BUFx16f, where the global routes still read 323.9 ps.
+
+============================  ============  ============
+Figure                        0c389dc       a42059b
+============================  ============  ============
+pins over 320 ps at SS        43            0
+pins over 288 ps at SS        43            0
+electrical (sign-off)         FAIL          PASS, 19 of 19
+setup at SS (sign-off)        +20.6 ps      +26.1 ps
+hold at FF (sign-off)         +6.7 ps       +8.5 ps
+clocks (sign-off)             not finished  PASS, 33 of 33
+IR drop VDD / VSS             1.70 / 1.77%  1.71 / 1.78%
+power of the unit             370.8 mW      370.7 mW
+routed top cells              68,113        68,009
+Vt swaps on the routes        44            34
+============================  ============  ============
+
+(Pins over the limits from a probe with the SS Liberty on each layout's
+extracted routes, scan controls free. The sign-off figures of ``a42059b`` are
+from ``signoff run --only slack,electrical,clocks`` and ``--only power,ir``
+(with each partition at its 15.7 mW) on a build from the same commit whose
+DEF equals the release run's byte for byte.)
+
 What was not run
 ----------------
 
-``signoff run --only clocks,slack`` on the new layout before the whole run
-was left out for time (it took 45 minutes for slack alone on 733a9eb); the
-whole run judges both. The counters' carry chains and the register file's
+On the layouts of ``4a514c7`` to ``03d5f22``, ``signoff run --only
+clocks,slack`` before the whole run was left out for time (it took 45 minutes
+for slack alone on 733a9eb); on ``a42059b`` it was run (above). The counters' carry chains and the register file's
 hold on its scan inputs (+2.7 ps at FF, a 38 ps skew between two counter
 bits that the tree gives for their setup) are the thinnest margins left.

@@ -19,49 +19,43 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks in the bands beside
 them, and the exchange port registers in the east fence.
 
-**The design is not signed off.** The release run, `make signoff` from a
-clean clone of commit `0c389dc`, gave SIGNOFF PASS for the partition
-(28 checks with `--release` too), but the top's whole run did not finish: the
-machine's out-of-memory killer stopped it, and the top's run of `03d5f22`
-beside it, when the two shared the machine. No whole run of the top on the
-final layout exists, so the top has no verdict. Of the top's checks that were
-then run alone on that layout (`signoff run --only`, runs/release_1_0.rst),
-crossings, slack, power and IR drop pass, and electrical fails: 43 scan-enable
-pins in the register file reach 371.8 ps of slew at SS against 320 ps, behind
-a small buffer that setup repair put into the scan-enable tree
-(signoff/pending). The last whole run that got far, on `03d5f22`, passed every
-check that ended but crossings, whose one miss (a scan chain that ended on a
-synchronizer's first stage) `0c389dc` fixes.
+**Both levels are signed off.** `make signoff` from a clean clone of commit
+`a42059b` gave SIGNOFF PASS for the partition (27 checks) and for the top
+(29 checks), and the project's own checks passed, in 177 minutes
+(runs/release_1_0.rst). signoff/pending is empty. The partition also passes
+`signoff run --release` (28 checks). Release 1.0 has not gone out yet: the
+top's `--release` run was still going when this was written (see Closed and
+open), and `make handoff` stops at its check of the top's activity file.
 
 ## Targets and results
 
-Every figure below is of the layout of commit `0c389dc`, from its release
-run or from the runs of single checks on it (runs/release_1_0.rst), unless its
-row names another commit.
+Every figure below is of the layout of commit `a42059b`, from the whole runs
+of its `make signoff` in a clean clone (runs/release_1_0.rst,
+runs/excerpts/), unless its row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition whole run, SIGNOFF PASS |
-| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +20.6 ps at SS, +206.6 at TT, +249.2 at FF; hold +42.4 at SS, +25.3 at TT, +6.7 at FF; the same in func and bist, and shift setup over 4.4 ns (PASS, 54 items) | `--only slack,electrical` |
-| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | **fails**: 43 scan-enable pins of the register file at 371.8 ps at SS (signoff/pending) | `--only slack,electrical` |
-| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | not finished when this was written; a probe with TT Liberty on the extracted layout of `4a514c7` read 43.3 ps at worst (runs/top_closure.rst) | `--only clocks` |
-| Flat timing across the hierarchy | no negative slack | setup +20.7 ps at SS, hold +6.5 ps at FF | `make check-flat-timing` |
-| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 17.8 ps at SS, 4.6 ps at FF | `make check-skew` |
-| Port budgets | xchg 424/472 ps, tile 377 ps, AXI 755 ps, TCK 20 ns | in the constraints of every mode; sign-off's sdc check passed on the partition, and had not ended on the top when its runs stopped | partition whole run |
-| Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | testbench `+test=workload` (partition whole run) |
+| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +26.1 ps at SS, +205.0 at TT, +247.7 at FF; hold +43.4 at SS, +27.2 at TT, +8.5 at FF; the same in func and bist, and shift setup over 4.4 ns (54 items) | top whole run, SIGNOFF PASS |
+| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 250.2 ps at SS on a register-file scan-enable pin | top whole run |
+| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 38.1 ps at worst of 5,045 pins; port registers within 22.6 ps of the mean (47.2 allowed) | top whole run |
+| Flat timing across the hierarchy | no negative slack | setup +26.0 ps at SS, hold +6.5 ps at FF | `make check-flat-timing` |
+| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 18.5 ps at SS, 3.8 ps at FF | `make check-skew` |
+| Port budgets | xchg 424/472 ps, tile 377 ps, AXI 755 ps, TCK 20 ns | in the constraints of every mode; sign-off's sdc and constrained checks pass at both levels | whole runs |
+| Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | testbench `+test=workload` (whole runs) |
 | Receive latency, pin to tile register | at most 6 cycles | 6 | testbench `+test=workload` |
 | Partition utilization | 54% | 55.5% routed | `make check-utilization` |
 | Channels between partitions | at most 10 um | 8.01 um | `make check-utilization` |
 | SLVT share | at most 28% of cells | 0% at both levels | `make check-slvt` |
-| Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19% | partition whole run |
-| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.70%, VSS 1.77% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png); power 370.8 mW | `--only power,ir` with the partitions' 15.7 mW |
-| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.39%, VSS 2.44%, worked by hand from the two runs above; the own check needs the top's whole-run report | doc/checks.rst |
-| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | the release run's top run, before it stopped |
+| Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19%; 15.7 mW | partition whole run |
+| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.71%, VSS 1.78% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png); 370.7 mW for the unit | top whole run |
+| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.40%, VSS 2.45% | `make check-ir-hierarchy` on both whole runs |
+| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | top whole run |
 | Scan | every flop on a chain | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
-| DRC | no marker beyond a stock block's | 0 in each of three draws of 325 of 1,625 windows | whole run of `03d5f22`; seeds 2 and 3 on `0c389dc` |
+| DRC | no marker beyond a stock block's | 0 judged markers at both levels; LVS clean (0 shorts, 0 of 75,387 nets open at the top) | whole runs; further DRC draws in runs/release_1_0.rst |
 | Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition whole run |
-| Cells, top | 16,000 (estimate) | 17,823 synthesized, 68,113 routed | flow |
-| Cells, unit | 192,000 (estimate) | 202,145 routed | flow |
+| Cells, top | 16,000 (estimate) | 17,807 synthesized, 68,009 routed | top whole run |
+| Cells, unit | 192,000 (estimate) | 202,041 routed | both whole runs |
 | Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% lines and branches | whole runs |
 
 SRAM power is counted at 4 mW each in the power and IR-drop figures, an
@@ -82,23 +76,27 @@ Closed: the specification (doc/interface.rst, doc/plan.rst), the replay
 protocol model-checked in Murphi (`make model`), the RTL (frozen at
 `357e585`), the self-checking testbench with its reference model, constraints
 by mode for both levels, the flow of both levels to GDS with scan chains and
-lock-up latches, the partition's sign-off, the project's own checks on the
+lock-up latches, sign-off of both levels from one clean `make signoff` with
+the figures recorded in runs/signoff.csv, the project's own checks on the
 final layout (scan shift through every chain, four-state reset, flat timing,
-clock spread, utilization and channels, SLVT share), and every row of
-doc/design_review.rst. The flow now extracts its parasitics with the same open
-extractor as sign-off, and its routed timing agreed with sign-off's to the
-picosecond on setup (runs/top_closure.rst).
+clock spread, utilization and channels, SLVT share, IR drop across the
+hierarchy), and every row of doc/design_review.rst. The flow extracts its
+parasitics with the same open extractor as sign-off; on the final layout its
+routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
+(runs/top_closure.rst). The last electrical miss, 43 scan-enable pins at
+371.8 ps on `0c389dc`, was fixed at its cause in the global-route stage.
 
 Open:
 
-- The top's whole sign-off on the final layout. It needs the machine to
-  itself (about 20 GB of memory for the sign-off command alone) and about
-  three hours. Then `make own-checks` can run `check-ir-hierarchy` on its
-  report, and `make handoff` can gather the views.
-- Release 1.0 has not gone out, since its run did not finish
-  (runs/release_1_0.rst).
-- The top's record in runs/signoff.csv still holds the figures of `733a9eb`.
-  The next whole run of the top must use `--record`.
+- Release 1.0: the top's `signoff run --release` on the clean clone was
+  still running when this was written; runs/release_1_0.rst gives its state.
+- `make handoff` gathers the views and checks every mode's SDC alone at
+  every corner, but stops at the top's activity file: in a bare OpenSTA
+  session 39,678 of its 196,181 entries do not take, among them pins in the
+  cones that the partitions' and SRAMs' outputs drive. The cause is not
+  found yet, so the hand-off is not complete.
+- DRC draws beyond sign-off's default one on the final layout: seeds 2 and 3
+  were running beside the release run (runs/release_1_0.rst).
 
 signoff/pending is empty: no check is known to fail on the final layout.
 
@@ -122,8 +120,8 @@ chip integration takes in `build/handoff` from those layouts and runs (doc/
 integration.rst). `make ir-maps` draws the top's IR-drop maps from the last
 sign-off run, `make top-cell-kinds` counts the top's added cells by kind,
 `make model` runs the Murphi models, and `make bench` the testbench alone.
-Build products go to `build/`. The top's whole sign-off needs about 11 GB of
-memory.
+Build products go to `build/`. The top's whole sign-off needs about 20 GB of
+memory and about three hours; run nothing else heavy beside it.
 
 The project needs the installed `signoff` command (only its SIGNOFF PASS
 counts as signed off), the ASAP7 platform of OpenROAD-flow-scripts under
