@@ -246,6 +246,9 @@ README and the release record give the details and what is still open.
 On that layout ``make handoff`` gathers the layout, abstracts, timing views,
 netlists and SPEF, and every mode's SDC reads alone at every corner, but it
 stops at the top's activity file: in a bare OpenSTA session 39,678 of its
-196,181 entries, pins in the cones that the partitions' and SRAMs' outputs
-drive among them, do not take, so the hand-off is not complete. The
+196,181 entries do not take, although each names a pin or port of the
+netlist. OpenSTA keeps no user activity on the partitions' and SRAMs' pins
+nor on the buffer and inverter chains that their outputs drive, so a tool
+that reads the file must be checked for the same, and the hand-off is not
+complete. The
 generated tables on this page come from the abstract views of that layout.

@@ -117,12 +117,16 @@ that include the reference register's arrival, and the shift SDC reads
 4,637.1 ps against 4,635.8 ps.
 
 The top's activity file does not pass: in a bare OpenSTA session 39,678 of
-its 196,181 entries do not take (``get_property activity`` reports them
-unknown even after ``set_power_activity``), among them pins on the buffer
-chains that the partitions' outputs drive, such as ``rebuffer7605`` to
-``rebuffer7607`` behind ``u_part*/ret_we``. The cause is not found, so the
-IR maps, the manifest and the hand-off are not complete, and release 1.0 has
-not gone out. The IR maps in runs/ were drawn from the top's whole run with
+its 196,181 entries do not take, although every entry names a pin or port of
+the netlist (``get_property activity`` reports them unknown, even after
+``set_power_activity`` on the pin). Sorted by the netlist, they are the
+partitions' and SRAMs' own pins, 31,478 of the 31,487 pins on buffer and
+inverter chains that those macros' outputs drive (such as ``rebuffer7605``
+to ``rebuffer7607`` behind a partition's ``ret_we``), and 1,040 pins behind
+other logic; every pin on chains from the unit's input ports takes. So
+OpenSTA keeps no user activity on what the cells with timing views only
+drive through buffers; the 1,040 pins behind other logic are not explained. The check stays as it is and fails, so the IR maps, the manifest and
+the hand-off are not complete, and release 1.0 has not gone out. The IR maps in runs/ were drawn from the top's whole run with
 ``make ir-maps``.
 
 Earlier attempt

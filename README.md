@@ -92,9 +92,12 @@ Open:
   still running when this was written; runs/release_1_0.rst gives its state.
 - `make handoff` gathers the views and checks every mode's SDC alone at
   every corner, but stops at the top's activity file: in a bare OpenSTA
-  session 39,678 of its 196,181 entries do not take, among them pins in the
-  cones that the partitions' and SRAMs' outputs drive. The cause is not
-  found yet, so the hand-off is not complete.
+  session 39,678 of its 196,181 entries do not take, although each names a
+  pin or port of the netlist: OpenSTA keeps no user activity on the
+  partitions' and SRAMs' own pins nor on the 31,487 pins of the buffer and
+  inverter chains that their outputs drive (31,478 of those are among the
+  misses), not even one set by `set_power_activity`. The check stays as it
+  is and fails, so the hand-off is not complete.
 - DRC draws beyond sign-off's default one on the final layout: seeds 2 and 3
   were running beside the release run (runs/release_1_0.rst).
 
