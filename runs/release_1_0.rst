@@ -125,7 +125,12 @@ inverter chains that those macros' outputs drive (such as ``rebuffer7605``
 to ``rebuffer7607`` behind a partition's ``ret_we``), and 1,040 pins behind
 other logic; every pin on chains from the unit's input ports takes. So
 OpenSTA keeps no user activity on what the cells with timing views only
-drive through buffers; the 1,040 pins behind other logic are not explained. The check stays as it is and fails, so the IR maps, the manifest and
+drive through buffers; the 1,040 pins behind other logic are not explained.
+It matters for power: read into OpenSTA with the hand-off netlist, SPEF, TT
+views and func SDC, the file gives the top's own cells 157.8 mW, against the
+187.2 mW that sign-off's power check gives them (370.7 mW less the 183.5 mW
+it counts for the macros), so a bare OpenSTA session reads the unit's power
+low with this file. The check stays as it is and fails, so the IR maps, the manifest and
 the hand-off are not complete, and release 1.0 has not gone out. The IR maps in runs/ were drawn from the top's whole run with
 ``make ir-maps``.
 

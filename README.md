@@ -96,8 +96,9 @@ Open:
   pin or port of the netlist: OpenSTA keeps no user activity on the
   partitions' and SRAMs' own pins nor on the 31,487 pins of the buffer and
   inverter chains that their outputs drive (31,478 of those are among the
-  misses), not even one set by `set_power_activity`. The check stays as it
-  is and fails, so the hand-off is not complete.
+  misses), not even one set by `set_power_activity`, and then reads the
+  top's own cells at 157.8 mW against sign-off's 187.2 mW. The check stays
+  as it is and fails, so the hand-off is not complete.
 - DRC draws beyond sign-off's default one on the final layout: seeds 2 and 3
   were running beside the release run (runs/release_1_0.rst).
 
