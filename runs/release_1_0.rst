@@ -50,6 +50,7 @@ top whole run (in the above)                   157 minutes (9,429 s to its last 
 own checks (in the above)                      1 minute
 partition ``--release``                        22 minutes
 DRC draw, seed 2                               89 minutes at 2 cores
+DRC draw, seed 3                               88 minutes at 2 cores
 =============================================  =======================================
 
 A whole run of the top held about 20 GB of memory on the earlier attempt
@@ -69,7 +70,9 @@ own checks                      all pass, ``check-ir-hierarchy`` included
 xru_top DRC, seed 2             PASS, 325 of 1,625 windows, no judged marker
                                 (325,753 markers in 16 rules that stock blocks
                                 break too)
-xru_top DRC, seed 3             still running when this record was written
+xru_top DRC, seed 3             PASS, 325 of 1,625 windows, no judged marker
+                                (328,466 markers in 14 rules that stock blocks
+                                break too)
 ``make handoff``                stops at the top's activity check (below)
 ==============================  ==================================================
 

@@ -52,7 +52,7 @@ runs/excerpts/), unless its row names another run.
 | Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.40%, VSS 2.45% | `make check-ir-hierarchy` on both whole runs |
 | Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | top whole run |
 | Scan | every flop on a chain | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
-| DRC | no marker beyond a stock block's | 0 judged markers at both levels; LVS clean (0 shorts, 0 of 75,387 nets open at the top) | whole runs; further DRC draws in runs/release_1_0.rst |
+| DRC | no marker beyond a stock block's | 0 judged markers at both levels; LVS clean (0 shorts, 0 of 75,387 nets open at the top) | whole runs; seeds 2 and 3 pass as well, 325 of 1,625 windows a draw (runs/release_1_0.rst) |
 | Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition whole run |
 | Cells, top | 16,000 (estimate) | 17,807 synthesized, 68,009 routed | top whole run |
 | Cells, unit | 192,000 (estimate) | 202,041 routed | both whole runs |
@@ -99,8 +99,6 @@ Open:
   misses), not even one set by `set_power_activity`, and then reads the
   top's own cells at 157.8 mW against sign-off's 187.2 mW. The check stays
   as it is and fails, so the hand-off is not complete.
-- DRC draws beyond sign-off's default one on the final layout: seeds 2 and 3
-  were running beside the release run (runs/release_1_0.rst).
 
 signoff/pending is empty: no check is known to fail on the final layout.
 
