@@ -241,7 +241,7 @@ project's own checks pass. Setup at SS is +22.1 ps in the partition and
 +26.1 ps at the top, hold at FF +2.2 ps and +8.5 ps, in every mode. IR drop
 over the virus window is VDD 0.21% and VSS 0.19% in the partition and VDD
 1.71% and VSS 1.78% at the top, 2.40% and 2.45% for the unit at 1.25 times
-the virus power. The partition also passes ``signoff run --release``. The
+the virus power. Both levels also pass ``signoff run --release``. The
 README and the release record give the details and what is still open.
 On that layout ``make handoff`` gathers the layout, abstracts, timing views,
 netlists and SPEF, and every mode's SDC reads alone at every corner, but it

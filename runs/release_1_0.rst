@@ -1,12 +1,13 @@
 Release 1.0 run
 ===============
 
-The release layout is that of commit ``a42059b``. Its ``make signoff``, from
-a clean clone, gave SIGNOFF PASS at both levels and passed the project's own
-checks. Commit ``5d949e4`` adds only the top's recorded figures
-(runs/signoff.csv) from that run; the release runs below ran from it, on the
-same build. This record gives what was run, how long it took and what came
-out.
+Release 1.0 is commit ``5d949e4``, the layout of commit ``a42059b``. Its
+``make signoff``, from a clean clone, gave SIGNOFF PASS at both levels and
+passed the project's own checks, and both levels pass ``signoff run
+--release``; the hand-off is not complete (below). Commit ``5d949e4`` adds
+only the top's recorded figures (runs/signoff.csv) from that run; the release
+runs below ran from it, on the same build. This record gives what was run, how
+long it took and what came out.
 
 Commands
 --------
@@ -49,6 +50,7 @@ top flow (in the above)                        6 minutes
 top whole run (in the above)                   157 minutes (9,429 s to its last check)
 own checks (in the above)                      1 minute
 partition ``--release``                        22 minutes
+top ``--release``                              151 minutes
 DRC draw, seed 2                               89 minutes at 2 cores
 DRC draw, seed 3                               88 minutes at 2 cores
 =============================================  =======================================
@@ -65,7 +67,7 @@ Run                             Result
 xru_part, whole run             SIGNOFF PASS, 27 checks, figures recorded
 xru_part, ``--release``         SIGNOFF PASS, 28 checks (the record included)
 xru_top, whole run              SIGNOFF PASS, 29 checks, figures recorded
-xru_top, ``--release``          still running when this record was written
+xru_top, ``--release``          SIGNOFF PASS, 30 checks (the record included)
 own checks                      all pass, ``check-ir-hierarchy`` included
 xru_top DRC, seed 2             PASS, 325 of 1,625 windows, no judged marker
                                 (325,753 markers in 16 rules that stock blocks
@@ -96,8 +98,8 @@ placed cells                          16,754          68,009
 ====================================  ==============  ==============
 
 Across the hierarchy at 1.25 times the virus power (``check-ir-hierarchy``):
-VDD 2.403%, VSS 2.451%, against 3%. The logs of both whole runs and of the
-partition's ``--release`` run are in runs/excerpts/.
+VDD 2.403%, VSS 2.451%, against 3%. The logs of both whole runs and of both
+``--release`` runs are in runs/excerpts/.
 
 Hand-off
 --------
@@ -133,9 +135,10 @@ It matters for power: read into OpenSTA with the hand-off netlist, SPEF, TT
 views and func SDC, the file gives the top's own cells 157.8 mW, against the
 187.2 mW that sign-off's power check gives them (370.7 mW less the 183.5 mW
 it counts for the macros), so a bare OpenSTA session reads the unit's power
-low with this file. The check stays as it is and fails, so the IR maps, the manifest and
-the hand-off are not complete, and release 1.0 has not gone out. The IR maps in runs/ were drawn from the top's whole run with
-``make ir-maps``.
+low with this file. The check stays as it is and fails, so the IR maps, the
+manifest and the hand-off are not complete, and release 1.0, commit
+``5d949e4``, is not handed off. The IR maps in runs/ were drawn from the
+top's whole run with ``make ir-maps``.
 
 Earlier attempt
 ---------------

@@ -22,10 +22,11 @@ them, and the exchange port registers in the east fence.
 **Both levels are signed off.** `make signoff` from a clean clone of commit
 `a42059b` gave SIGNOFF PASS for the partition (27 checks) and for the top
 (29 checks), and the project's own checks passed, in 177 minutes
-(runs/release_1_0.rst). signoff/pending is empty. The partition also passes
-`signoff run --release` (28 checks). Release 1.0 has not gone out yet: the
-top's `--release` run was still going when this was written (see Closed and
-open), and `make handoff` stops at its check of the top's activity file.
+(runs/release_1_0.rst). signoff/pending is empty. Both levels also pass
+`signoff run --release` on commit `5d949e4`, which adds only the recorded
+figures: the partition with 28 checks and the top with 30. Release 1.0 is
+that commit, but it is not handed off yet: `make handoff` stops at its check
+of the top's activity file (see Closed and open).
 
 ## Targets and results
 
@@ -88,9 +89,7 @@ routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
 
 Open:
 
-- Release 1.0: the top's `signoff run --release` on the clean clone was
-  still running when this was written; runs/release_1_0.rst gives its state.
-- `make handoff` gathers the views and checks every mode's SDC alone at
+- The hand-off of release 1.0. `make handoff` gathers the views and checks every mode's SDC alone at
   every corner, but stops at the top's activity file: in a bare OpenSTA
   session 39,678 of its 196,181 entries do not take, although each names a
   pin or port of the netlist: OpenSTA keeps no user activity on the
