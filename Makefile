@@ -154,20 +154,57 @@ handoff-sdc-%:
 # Virus activity of each level and the unit's IR maps, from the same runs.
 # Sign-off's activity file sets its entries in a namespace that its own
 # script makes, so the handed-off copy makes it first. Each copy is then read
-# onto its netlist. The maps are drawn by make ir-maps from the top's run.
+# onto its netlist with the timing views. The maps are drawn by make ir-maps
+# from the top's run.
+#
+# OpenSTA keeps a pin's set activity only where its propagation from the
+# netlist's roots arrives, and that passes no clock-to-output arc. With the
+# timing views of the partitions and SRAMs, the unit's activity therefore does
+# not hold on the macros' outputs and the logic that only they drive: that
+# check is a listed miss. The power views (flow/power_view.py: the same
+# Liberty without timing groups) make each macro output a root, and with them
+# the unit's activity, the func SDC at TT and the SPEF must give the unit's own
+# cells sign-off's power, group by group, within HANDOFF_POWER_PCT.
+HANDOFF_POWER_PCT := 0.5
+HANDOFF_POWER_LIBS = $(call corner_libs,TT) $(HANDOFF)/$(SRAM)_power.lib $(HANDOFF)/xru_part_TT_power.lib
+
+# Listed misses: each still runs, and its failure is printed and does not stop
+# the hand-off; if one passes, the hand-off stops until it leaves this list.
+HANDOFF_LISTED_MISSES := xru_top_activity
+
+# $(call handoff_listed,NAME,LOG): handoff_check, where NAME may be a listed miss
+define handoff_listed
+if $(call handoff_check,$(2)); then \
+  case " $(HANDOFF_LISTED_MISSES) " in *" $(1) "*) echo "handoff: FAIL $(1) passes: take it off HANDOFF_LISTED_MISSES"; exit 1;; esac; \
+else \
+  case " $(HANDOFF_LISTED_MISSES) " in *" $(1) "*) echo "handoff: listed miss $(1), see $(2)";; *) exit 1;; esac; \
+fi
+endef
+
 handoff-power:
 	$(call handoff_inputs,$(HANDOFF_PART_RUN)/activity/activity.tcl $(HANDOFF_TOP_RUN)/activity/activity.tcl \
-	  $(HANDOFF_TOP_RUN)/ir/VDD.voltage.csv $(HANDOFF_TOP_RUN)/ir/VSS.voltage.csv $(HANDOFF)/xru_part.v $(HANDOFF)/xru_top.v)
+	  $(HANDOFF_TOP_RUN)/ir/VDD.voltage.csv $(HANDOFF_TOP_RUN)/ir/VSS.voltage.csv $(HANDOFF)/xru_part.v $(HANDOFF)/xru_top.v \
+	  $(HANDOFF)/xru_part_TT.lib $(HANDOFF)/xru_top_func_TT.sdc)
 	@mkdir -p $(HANDOFF)/check
 	@for level in xru_part:$(HANDOFF_PART_RUN) xru_top:$(HANDOFF_TOP_RUN); do \
 	  name=$${level%%:*}; run=$${level#*:}; \
 	  echo "$$run/activity/activity.tcl > $(HANDOFF)/$${name}_virus_activity.tcl"; \
 	  { echo "# $$name power-virus activity: transitions per second and share of time high, per pin and port"; \
 	    echo "namespace eval ::so {}"; cat $$run/activity/activity.tcl; } > $(HANDOFF)/$${name}_virus_activity.tcl || exit 1; \
-	  CHECK_DESIGN=$$name CHECK_NETLIST=$(HANDOFF)/$$name.v CHECK_ACTIVITY=$(HANDOFF)/$${name}_virus_activity.tcl \
-	    CHECK_LIBS="$(call corner_libs,TT) $(SRAM_LIB) $(HANDOFF)/xru_part_TT.lib" \
-	    $(call handoff_check,$(HANDOFF)/check/$${name}_activity.log) || exit 1; \
+	  export CHECK_DESIGN=$$name CHECK_NETLIST=$(HANDOFF)/$$name.v CHECK_ACTIVITY=$(HANDOFF)/$${name}_virus_activity.tcl \
+	    CHECK_LIBS="$(call corner_libs,TT) $(SRAM_LIB) $(HANDOFF)/xru_part_TT.lib"; \
+	  $(call handoff_listed,$${name}_activity,$(HANDOFF)/check/$${name}_activity.log); \
 	done
+	python3 flow/power_view.py $(HANDOFF)/xru_part_TT.lib $(HANDOFF)/xru_part_TT_power.lib
+	python3 flow/power_view.py $(SRAM_LIB) $(HANDOFF)/$(SRAM)_power.lib
+	@spef=$(HANDOFF)/xru_top.spef; test -r $$spef || spef=$(HANDOFF)/xru_top_TT.spef; \
+	power=""; for group in sequential combinational clock; do \
+	  power="$$power $$(python3 flow/handoff_manifest.py figure $(HANDOFF_TOP_RUN) $${group}_power_mw)" || exit 1; \
+	done; \
+	CHECK_DESIGN=xru_top CHECK_NETLIST=$(HANDOFF)/xru_top.v CHECK_ACTIVITY=$(HANDOFF)/xru_top_virus_activity.tcl \
+	  CHECK_SDC=$(HANDOFF)/xru_top_func_TT.sdc CHECK_SPEF=$$spef CHECK_LIBS="$(HANDOFF_POWER_LIBS)" \
+	  CHECK_POWER_MW="$$power" CHECK_POWER_TOLERANCE_PCT=$(HANDOFF_POWER_PCT) \
+	  $(call handoff_check,$(HANDOFF)/check/xru_top_virus_power.log)
 	$(MAKE) --no-print-directory ir-maps IR_RUN=$(HANDOFF_TOP_RUN)/ir
 	for rail in VDD VSS; do \
 	  cp runs/xru_top_ir_$$rail.png $(HANDOFF)/ && cp $(HANDOFF_TOP_RUN)/ir/$$rail.voltage.csv $(HANDOFF)/xru_top_ir_$$rail.voltage.csv || exit 1; \
@@ -176,7 +213,7 @@ handoff-power:
 handoff-manifest:
 	python3 flow/handoff_manifest.py write --handoff $(HANDOFF) --part-run $(HANDOFF_PART_RUN) --top-run $(HANDOFF_TOP_RUN) \
 	  --part-stamps $(wildcard $(BUILD)/xru_part/*/inputs.sha) --top-stamps $(wildcard $(BUILD)/xru_top/*/inputs.sha) \
-	  --tolerance $(HANDOFF_SLACK_PS)
+	  --tolerance $(HANDOFF_SLACK_PS) --listed-misses $(HANDOFF_LISTED_MISSES)
 
 # every level from a clean checkout to GDS, the sign-off command on each
 # (one whole run at a time), then the project's own checks

@@ -46,18 +46,25 @@ if {[info exists ::env(CHECK_REFERENCE_SDC)]} {
     exit 0
 }
 
-# Every entry of the activity file must land on a pin or port.
+# Every pin and port must have an entry in the activity file, and every entry
+# must hold on its pin or port. Flops' internal state pins have none.
 if {$activity ne ""} {
     source $activity
     set entries [array size ::so::activity]
     set annotated 0
+    set objects 0
     foreach object [concat [get_pins -hierarchical *] [get_ports *]] {
+        if {[get_property $object direction] ne "internal"} { incr objects }
         if {[lindex [get_property $object activity] 2] eq "user"} { incr annotated }
     }
     puts "FIGURE activity_entries $entries"
     puts "FIGURE activity_annotated $annotated"
+    puts "FIGURE activity_pins_and_ports $objects"
     if {$entries == 0 || $annotated != $entries} {
         lappend failures "$annotated pins and ports take activity from the $entries entries of $activity"
+    }
+    if {$entries != $objects} {
+        lappend failures "$activity has $entries entries for the $objects pins and ports of $design"
     }
 }
 
@@ -104,6 +111,30 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
     if {[llength $loaded]} { lappend failures "[llength $loaded] loaded nets have no parasitics, first [lindex $loaded 0]" }
 }
 if {![llength $sdc_files]} { finish $failures "$design netlist, Liberty and SPEF read alone" }
+
+# power of the level's own cells by group against sign-off's figures, where
+# they are given (CHECK_POWER_MW: sequential, combinational and clock, in mW)
+if {[info exists ::env(CHECK_POWER_MW)]} {
+    with_output_to_variable report { report_power -digits 6 }
+    set tolerance $::env(CHECK_POWER_TOLERANCE_PCT)
+    set own 0.0
+    set expected_own 0.0
+    foreach group {Sequential Combinational Clock} expected $::env(CHECK_POWER_MW) {
+        if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)\\s" $report -> watts] || ![string is double -strict $watts]} {
+            lappend failures "report_power gave no total for the group $group"
+            continue
+        }
+        set mw [expr {1e3 * $watts}]
+        set own [expr {$own + $mw}]
+        set expected_own [expr {$expected_own + $expected}]
+        puts [format "FIGURE power_%s_mw %.3f (sign-off %.3f)" [string tolower $group] $mw $expected]
+        if {abs($mw - $expected) > $tolerance / 100.0 * $expected} {
+            lappend failures [format "%s power is %.3f mW, sign-off's %.3f mW" $group $mw $expected]
+        }
+    }
+    puts [format "FIGURE power_own_cells_mw %.3f (sign-off %.3f)" $own $expected_own]
+    finish $failures [format "the activity gives the level's own cells %.2f mW, within %s%% of sign-off's in each group" $own $tolerance]
+}
 
 # worst slack against the reference session, with sign-off's beside it
 # OpenSTA can differ from sign-off's timer, so the SDC is judged against the

@@ -147,6 +147,8 @@ VIEWS = [
     (r"xru_part\.spef", "partition parasitics, one RC set for every corner", "make part-signoff"),
     (r"xru_part_(SS|TT|FF)\.spef", "partition parasitics at {0}", "make part-signoff"),
     (r"xru_top_(func|shift|bist)_(SS|TT|FF)\.sdc", "unit constraints, mode {0} at {1}", "make handoff"),
+    (r"xru_part_TT_power\.lib", "partition power view at TT: its timing view without timing groups", "make handoff"),
+    (r"fakeram_256x128_power\.lib", "SRAM power view: the kit's Liberty without timing groups", "make handoff"),
     (r"xru_top_virus_activity\.tcl", "power-virus activity of the unit's own pins", "make top-signoff"),
     (r"xru_part_virus_activity\.tcl", "power-virus activity of partition 0's pins", "make part-signoff"),
     (r"xru_top_ir_(VDD|VSS)\.png", "static IR-drop map of {0}", "make ir-maps"),
@@ -215,8 +217,10 @@ def write(arguments):
 
     lines += ["Constraints", "-----------", ""]
     lines += ["Each SDC is written by the timer from the mode's constraints on the final unit at one corner, with "
-              "the SPEF of that corner. The port budgets count from the clock arrival at the register nearest the "
-              "mean arrival at that corner, which the SDC names with ``-reference_pin``, as sign-off times them. "
+              "the SPEF of that corner. Sign-off times each port budget from the clock arrival at the register "
+              "nearest the mean arrival; the SDC gives each budget as a number against the clock port, with that "
+              "register's arrival at that corner counted in (late for a maximum input delay, early for a minimum "
+              "one, and the other way round for outputs). "
               "Each file was read into a bare OpenSTA session with only the handed-off Liberty, netlist and SPEF "
               "(and the kit's cell and SRAM Liberty), where it named no missing object, and its worst slack lies "
               f"within {arguments.tolerance} ps of the same timer reading the mode's own constraints. Where "
@@ -239,9 +243,45 @@ def write(arguments):
     for level, report, name in (("unit", top, "xru_top"), ("partition", part, "xru_part")):
         lines += [f"``{name}_virus_activity.tcl`` is the activity that sign-off's power and IR checks took for the "
                   f"{level} ({workload_text(report)}), counted over {activity_window(report)}. Each line sets one "
-                  f"pin's transitions per second and the share of time it is high. The first two lines, a title and "
-                  f"the namespace that the entries use, are added to sign-off's file. Sourced in OpenSTA after the "
-                  f"design is linked, the loop at its end annotates every pin and port (``check/``).", ""]
+                  f"pin's transitions per second and the share of time it is high, and every pin and port of the "
+                  f"netlist has one. The first two lines, a title and the namespace that the entries use, are added "
+                  f"to sign-off's file. The loop at its end sets each entry on its pin or port once the design is "
+                  f"linked.", ""]
+    power_log = handoff / "check" / "xru_top_virus_power.log"
+    activity_log = handoff / "check" / "xru_top_activity.log"
+    if not power_log.is_file() or not activity_log.is_file():
+        fail("the unit's activity and power check logs are missing")
+    power = {}
+    for key, own, signoff in re.findall(r"^FIGURE power_(\w+)_mw (\S+) \(sign-off (\S+)\)$",
+                                        power_log.read_text(), re.MULTILINE):
+        power[key] = (own, signoff)
+    kept = dict(re.findall(r"^FIGURE activity_(entries|annotated) (\d+)$", activity_log.read_text(), re.MULTILINE))
+    if "own_cells" not in power or set(kept) != {"entries", "annotated"}:
+        fail("the unit's activity and power check logs have no figures")
+    lines += ["OpenSTA keeps an activity that a session sets on a pin only where its own propagation from the "
+              "netlist's roots arrives, and that passes no clock-to-output arc. With the timing views of the "
+              f"partitions and SRAMs, {int(kept['entries']) - int(kept['annotated']):,} of the unit's "
+              f"{int(kept['entries']):,} entries therefore do not hold in OpenSTA: the macros' outputs and the "
+              "logic that only they drive (``check/xru_top_activity.log``, a listed miss of the hand-off). "
+              "For power, read the power views instead: ``xru_part_TT_power.lib`` and "
+              "``fakeram_256x128_power.lib`` are the same Liberty without timing groups, so that each macro output "
+              "is a root. With them, the unit's activity, ``xru_top_func_TT.sdc`` and the SPEF, OpenSTA gives the "
+              f"unit's own cells {float(power['own_cells'][0]):.2f} mW against sign-off's "
+              f"{float(power['own_cells'][1]):.2f} mW (``check/xru_top_virus_power.log``). The partitions count "
+              "with their own runs' power and the SRAMs with their estimate, as below.", ""]
+
+    lines += ["Checks", "------", ""]
+    check_rows = [("Log", "Verdict")]
+    for log in sorted(handoff.glob("check/*.log")):
+        verdicts = re.findall(r"^check: (PASS|FAIL) (.*)$", log.read_text(), re.MULTILINE)
+        if not verdicts:
+            continue
+        status = "FAIL" if any(verdict == "FAIL" for verdict, _ in verdicts) else "PASS"
+        listed = log.stem in arguments.listed_misses
+        if status == "FAIL" and not listed:
+            fail(f"{log} failed and is no listed miss")
+        check_rows.append((f"``check/{log.name}``", ("listed miss: " if listed else "") + status))
+    lines += ["Each read-back check in ``check/`` and its verdict:", ""] + table(check_rows) + [""]
 
     figures = top["figures"]
     if "ir_drop_pct" not in figures:
@@ -254,8 +294,8 @@ def write(arguments):
 
     lines += ["Estimates", "---------", ""]
     lines += ["These figures are estimates, because the SRAM (``fakeram_256x128``) is an abstract model:", "",
-              "* Every power and IR-drop figure, and both IR maps, count each of the eight SRAMs at 4 mW, since "
-              "the model has no power.",
+              "* Every power and IR-drop figure, and both IR maps, count each of the eight SRAMs with the power "
+              "of its abstract Liberty (pin power and leakage) and 4 mW more from the sign-off limits.",
               "* Every timing figure through an SRAM, in the unit's Liberty and under every SDC, rests on the "
               "model's typical-only timing view, which every corner takes with a 10% derate each way.", ""]
 
@@ -281,6 +321,7 @@ def main():
     one.add_argument("--part-stamps", nargs="+", required=True)
     one.add_argument("--top-stamps", nargs="+", required=True)
     one.add_argument("--tolerance", required=True)
+    one.add_argument("--listed-misses", nargs="*", default=[])
     one.set_defaults(action=write)
     arguments = parser.parse_args()
     arguments.action(arguments)
