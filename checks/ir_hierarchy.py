@@ -91,7 +91,7 @@ def main():
         print(f"FIGURE ir_drop_unit_{rail}_pct {unit:.3f}")
         if unit > args.limit:
             over.append(f"{rail} {unit:.3f}%")
-    print(f"check: each SRAM counts at {sram:g} mW, an estimate, because its abstract model has no power")
+    print(f"check: each SRAM counts with its abstract Liberty's power and {sram:g} mW more from the limits, an estimate")
 
     if over:
         fail(f"IR drop over {args.limit:g}% at {args.scale:g} times the virus power: {', '.join(over)}")

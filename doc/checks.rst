@@ -223,8 +223,11 @@ requirement's load, and fails if a rail comes to more than 3%. It reads the
 drop of each rail from the ``drop/VDD`` and ``drop/VSS`` items of the ir
 check in both levels' ``report.json`` (``CHECK_PART_SIGNOFF`` and
 ``CHECK_TOP_SIGNOFF``), and the SRAM power from the top's locked limits. It
-prints that each SRAM counts at 4 mW, an estimate, because the abstract
-model has no power. A missing or unreadable report, a report of the other
+prints that each SRAM counts with the power of its abstract Liberty and 4 mW
+more from the limits, an estimate. (The runs quoted below printed an earlier
+wording of that line, which said that the model has no power. Its Liberty has
+pin power and leakage: about 3.2 mW an SRAM at the virus load, which sign-off
+adds to the 4 mW.) A missing or unreadable report, a report of the other
 level, an ir check that did not run, a missing rail or a drop that it cannot
 read fails the check. Adding the worst drop of each level is pessimistic,
 since the partition's worst cell need not lie under the top's worst pin.

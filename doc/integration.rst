@@ -176,8 +176,10 @@ VDD and 480 VSS points, five along each strap under a pad).
 
 Sign-off measures 370.7 mW for the whole unit at TT (0.70 V) over the
 sending window of the testbench's workload run, the power virus, which comes
-to the currents below. Each partition counts with the 15.7 mW of its own run
-and each SRAM with 4 mW. The figure is from the top's whole run on the
+to the currents below. Each partition counts with the 15.7 mW of its own run,
+and each SRAM with the power of its abstract Liberty (3.17 to 3.27 mW at the
+virus load in OpenSTA with the hand-off's power views) and 4 mW more from the
+sign-off limits. The figure is from the top's whole run on the
 layout of commit ``a42059b`` (runs/release_1_0.rst).
 
 ==========================  ==============  ===================
@@ -199,9 +201,10 @@ SRAMs
 -----
 
 The eight SRAMs (``fakeram_256x128``) are the kit's abstract memories. Their
-model has no power and a typical timing view only, so every power, IR-drop and
-timing figure that involves them is an estimate. Each SRAM is counted at
-4 mW, and the constraints of every mode derate its timing arcs by 10% each way
+Liberty is a typical view only, with pin power and 129 uW of leakage that no
+characterised memory stands behind, so every power, IR-drop and timing figure
+that involves them is an estimate. Each SRAM counts with its Liberty's power
+and 4 mW more from the sign-off limits, and the constraints of every mode derate its timing arcs by 10% each way
 (0.90 early, 1.10 late) at every corner. The unit's GDS has no layout for
 them, and the chip supplies its own.
 

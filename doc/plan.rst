@@ -642,7 +642,8 @@ its own cells. The split gives the top three quarters, because a partition's
 current runs at most a few microns to its nearest M6 strap, while the top
 carries the whole unit's current sideways from bumps up to 50 um away. At 50 um
 pitch about 60 bumps cover the unit, half of them VDD (estimate). Each SRAM is
-counted at 4 mW (estimate, since its abstract model has no power).
+counted with its abstract Liberty's power and 4 mW more (estimate, since the
+SRAM is an abstract model).
 
 Measured sizes
 --------------

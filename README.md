@@ -59,8 +59,9 @@ runs/excerpts/), unless its row names another run.
 | Cells, unit | 192,000 (estimate) | 202,041 routed | both whole runs |
 | Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% lines and branches | whole runs |
 
-SRAM power is counted at 4 mW each in the power and IR-drop figures, an
-estimate, because the SRAM's abstract model has no power, and paths through
+Each SRAM counts in the power and IR-drop figures with its abstract
+Liberty's power (about 3.2 mW at the virus load) and 4 mW more from the
+sign-off limits, an estimate, because the SRAM is an abstract model; paths through
 the SRAMs rest on its typical-only timing view, which the constraints derate
 by 10% each way. Power and IR drop are taken over one phase's sending window
 of the workload run, the virus load.
