@@ -292,3 +292,60 @@ voltages of the last whole sign-off run (``checks/ir_map.py``, 2 um pixels,
 the colour scale ending at the top's 1.8% budget) into
 ``runs/xru_top_ir_VDD.png`` and ``runs/xru_top_ir_VSS.png``. It judges
 nothing, and it stops with an error on a missing or empty voltage file.
+
+Hand-off read-back
+------------------
+
+``make handoff`` reads every handed-off view back into a bare OpenSTA 3.1.0
+session (``sta``, with none of this repository's scripts) through
+``flow/handoff_check.tcl``, with only the hand-off's files and the kit's cell
+and SRAM Liberty. Each run prints ``FIGURE`` lines and one ``check: PASS`` or
+``check: FAIL`` line per miss, and make passes it only on its PASS line. The
+logs are in ``build/handoff/check/``.
+
+- Views: the partition's netlist with both levels' Liberty at every corner and
+  its SPEF; every driver of a loaded net must have parasitics.
+- SDC, for each of the three modes at each corner: no ``source`` and no
+  sign-off SDC procedure; not one warning while it is read; and its worst
+  setup and hold slack within 10 ps of the same timer reading the mode's own
+  constraints.
+- Activity, for each level with the timing views: every pin and port of the
+  netlist has an entry, and every entry holds on its pin or port (OpenSTA
+  reports it with the origin ``user``). At the unit this is a listed miss:
+  OpenSTA keeps a set activity only where its own propagation from the
+  netlist's roots arrives, which passes no clock-to-output arc, so 39,678 of
+  the 196,181 entries, on the macros' outputs and the logic that only they
+  drive, do not hold. ``make handoff`` still runs it, prints the miss and goes
+  on, and stops if it ever passes while listed (``HANDOFF_LISTED_MISSES``).
+- Power: with the power views of the partition and the SRAM
+  (``flow/power_view.py``: the Liberty without its timing groups, so that
+  each macro output is a root), the unit's activity, ``xru_top_func_TT.sdc``
+  and the SPEF, every entry must hold, and the sequential, combinational and
+  clock power of the unit's own cells must each lie within 0.5% of the
+  figures of sign-off's power check.
+
+These faulty inputs were seen to fail, on the hand-off views of the layout of
+``a42059b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``tests/cases/handoff_sdc_source.sdc`` after the func SDC at SS
+     - FAIL on its ``source`` line and on its ``at_mean_arrival`` budget
+   * - ``tests/cases/handoff_sdc_missing.sdc`` after the func SDC at SS
+     - FAIL on three warnings: a port and a pin that the unit does not have, and a path with no valid endpoint
+   * - the unit's activity with every tenth entry dropped
+     - FAIL: 176,563 entries for the 196,181 pins and ports
+   * - the unit's activity with every density but the clocks' scaled by 0.8, through the power check
+     - FAIL: sequential 9.459 mW against sign-off's 10.427, combinational 138.401 against 172.958
+   * - ``tests/cases/power_view_unclosed.lib`` given to ``power_view.py``
+     - FAIL: a group is not closed
+   * - the partition's power view given again to ``power_view.py``
+     - FAIL: it has no timing group
+
+The power check alone does not notice dropped entries: with every tenth
+entry dropped, OpenSTA's propagation filled in the missing pins and the unit's
+own cells came to 187.205 mW against 187.173 mW. The entry count is the part
+of the check that catches it.
