@@ -31,8 +31,11 @@ ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early to
 
 # Hand-off views of the unit and its partition, for chip integration
 # They are taken from the layouts in build/ and from each level's last whole
-# sign-off run, and nothing is rebuilt here, so that every view is of the
-# layout that was signed off. A missing input stops the target.
+# sign-off run. Only the unit's abstract is made here, from its final layout,
+# since make signoff does not make it. If the layout is not current with the
+# sources, make top-abstract rebuilds it first, and handoff-inputs then stops
+# the target, because its GDS and DEF are not the files that the runs judged;
+# it also stops on any missing input. So every view is of the signed-off layout.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PART_RUN ?= $(BUILD)/signoff/xru_part
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/xru_top
@@ -79,7 +82,9 @@ status=$$?; grep '^check: \|^FIGURE' $(1) || tail -5 $(1); \
 endef
 
 .PHONY: handoff handoff-inputs handoff-views handoff-sdc handoff-power handoff-manifest
-handoff: handoff-inputs
+handoff:
+	$(MAKE) --no-print-directory top-abstract
+	$(MAKE) --no-print-directory handoff-inputs
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-views handoff-sdc handoff-power handoff-manifest
 	@ls $(HANDOFF)
