@@ -22,33 +22,35 @@ Results
 -------
 
 The figures below come from ``make own-checks`` at the end of ``make
-signoff`` in a clean clone of commit ``a42059b``, the release layout
-(runs/release_1_0.rst). Every check passed.
+signoff`` in a clean clone of commit ``a42059b``, and again, the same to the
+last digit, in a clean clone of commit ``1848930``, release 1.0, whose layout
+is the same (runs/release_1_0.rst, runs/excerpts/release_1_0_own_checks.txt).
+Every check passed.
 
-=================  ===========================  ===============  ========
-Target             Figure                       Limit            Measured
-=================  ===========================  ===============  ========
-check-scan-shift   scan_chain_flops, partition  every scan flop  5,725
-check-scan-shift   scan_chain_flops, unit       every scan flop  50,811
-check-scan-shift   scan_broken_chains           0                0
-check-four-state   four_state_unknown_samples   0                0
-check-flat-timing  flat_setup_inside_SS_ps      0 or more        70.0
-check-flat-timing  flat_setup_crossing_SS_ps    0 or more        74.4
-check-flat-timing  flat_setup_top_SS_ps         0 or more        26.0
-check-flat-timing  flat_setup_unit_SS_ps        0 or more        26.0
-check-flat-timing  flat_hold_inside_FF_ps       0 or more        6.5
-check-flat-timing  flat_hold_crossing_FF_ps     0 or more        12.4
-check-flat-timing  flat_hold_top_FF_ps          0 or more        15.3
-check-skew         clock_spine_spread_SS_ps     60 or less       18.5
-check-skew         clock_spine_spread_FF_ps     60 or less       3.8
-check-skew         clock_insertion_max_SS_ps    none             440.8
-check-skew         clock_insertion_max_FF_ps    none             287.4
-check-utilization  partition_utilization_pct    52 to 56         55.5
-check-utilization  channel_width_max_um         10 or less       8.01
-check-slvt         slvt_share_unit_pct          28 or less       0.0
-check-ir-hierarchy ir_drop_unit_VDD_pct         3 or less        2.403
-check-ir-hierarchy ir_drop_unit_VSS_pct         3 or less        2.451
-=================  ===========================  ===============  ========
+==================  ===========================  ===============  ========
+Target              Figure                       Limit            Measured
+==================  ===========================  ===============  ========
+check-scan-shift    scan_chain_flops, partition  every scan flop  5,725
+check-scan-shift    scan_chain_flops, unit       every scan flop  50,811
+check-scan-shift    scan_broken_chains           0                0
+check-four-state    four_state_unknown_samples   0                0
+check-flat-timing   flat_setup_inside_SS_ps      0 or more        70.0
+check-flat-timing   flat_setup_crossing_SS_ps    0 or more        74.4
+check-flat-timing   flat_setup_top_SS_ps         0 or more        26.0
+check-flat-timing   flat_setup_unit_SS_ps        0 or more        26.0
+check-flat-timing   flat_hold_inside_FF_ps       0 or more        6.5
+check-flat-timing   flat_hold_crossing_FF_ps     0 or more        12.4
+check-flat-timing   flat_hold_top_FF_ps          0 or more        15.3
+check-skew          clock_spine_spread_SS_ps     60 or less       18.5
+check-skew          clock_spine_spread_FF_ps     60 or less       3.8
+check-skew          clock_insertion_max_SS_ps    none             440.8
+check-skew          clock_insertion_max_FF_ps    none             287.4
+check-utilization   partition_utilization_pct    52 to 56         55.5
+check-utilization   channel_width_max_um         10 or less       8.01
+check-slvt          slvt_share_unit_pct          28 or less       0.0
+check-ir-hierarchy  ir_drop_unit_VDD_pct         3 or less        2.403
+check-ir-hierarchy  ir_drop_unit_VSS_pct         3 or less        2.451
+==================  ===========================  ===============  ========
 
 The earlier routed runs failed two of these. Flat setup at SS missed by up to
 234 ps on the broadcast into partitions 0 and 4, which the partition's hold

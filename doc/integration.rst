@@ -179,7 +179,9 @@ sending window of the testbench's workload run, the power virus, which comes
 to the currents below. Each partition counts with the 15.7 mW of its own run,
 and each SRAM with the power of its abstract Liberty (3.17 to 3.27 mW at the
 virus load in OpenSTA with the hand-off's power views) and 4 mW more from the
-sign-off limits. The figure is from the top's whole run on the
+sign-off limits. The requirements count each SRAM at 4 mW in all, so the unit's
+figure holds about 26 mW more than their count, and the currents below are
+that much higher. The figure is from the top's whole run on the
 layout of commit ``a42059b`` (runs/release_1_0.rst).
 
 ==========================  ==============  ===================
@@ -212,10 +214,12 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers these views in ``build/handoff`` from the layouts
-that ``make signoff`` judged and from its two runs, and rebuilds nothing. It
-stops when an input is missing or when a GDS or DEF is not the file that its
-run judged, and ``manifest.rst`` there lists every file with the command and
-commit that made it.
+that ``make signoff`` judged and from its two runs; it makes the unit's
+abstract from the final layout and rebuilds nothing else. It stops when an
+input is missing, when a GDS or DEF is not the file that its run judged, or
+when a read-back check fails that is not a listed miss, and ``manifest.rst``
+there lists every file with the command and commit that made it, and every
+check's verdict.
 
 =================  ============================================================
 View               Contents
@@ -232,26 +236,55 @@ SDC                one file per mode (``func``, ``shift``, ``bist``) and corner,
                    a bare OpenSTA session with the views above
 activity           the virus activity of each level, over the window that
                    power and IR drop used
-IR maps            the top's drop per rail
+power views        the partition's TT view and the SRAM's Liberty without
+                   their timing groups, for reading the activity in OpenSTA
+IR maps            the top's drop per rail, as pictures and as the voltage of
+                   every segment and pin
 =================  ============================================================
+
+Reading the virus activity
+--------------------------
+
+Each activity file sets, for every pin and port of its level's netlist, the
+transitions per second and the share of time high, and ends with the loop that
+sets each entry on its pin once the design is linked. OpenSTA (3.1.0, and
+OpenROAD's timer alike) keeps such an activity only where its own propagation
+from the netlist's roots arrives, and that propagation passes no
+clock-to-output arc. Read with the timing views of the partitions and SRAMs,
+39,678 of the unit's 196,181 entries therefore do not hold: the macros' outputs
+and the logic that only they drive, which then count as idle, and the unit's
+own cells come to 157.8 mW. With the power views in their place each macro
+output is a root, every entry holds, and OpenSTA gives sign-off's figures::
+
+    read_liberty <the kit's TT cell Liberty, RVT and LVT>
+    read_liberty fakeram_256x128_power.lib
+    read_liberty xru_part_TT_power.lib
+    read_verilog xru_top.v
+    link_design xru_top
+    source xru_top_virus_activity.tcl
+    read_sdc xru_top_func_TT.sdc
+    read_spef xru_top.spef
+    report_power
+
+The unit's own cells then take 187.20 mW (sequential 10.43, combinational
+172.99, clock 3.79) against sign-off's 187.17 mW, and the eight SRAMs 25.82 mW
+by their Liberty. Sign-off's 370.7 mW for the unit adds to that each
+partition's 15.72 mW from its own run and each SRAM's 4 mW from its limits.
+The power views time nothing: use them for power only.
 
 Sign-off status
 ---------------
 
-``make signoff`` from a clean clone of commit ``a42059b`` gives SIGNOFF PASS
-at both levels: the partition with 27 checks and the top with 29, and the
+Release 1.0 is commit ``1848930``. From a clean clone of it, ``make
+signoff`` with each level's run under the release bars gives SIGNOFF PASS at
+both levels, the partition with 28 checks and the top with 30, and the
 project's own checks pass. Setup at SS is +22.1 ps in the partition and
 +26.1 ps at the top, hold at FF +2.2 ps and +8.5 ps, in every mode. IR drop
 over the virus window is VDD 0.21% and VSS 0.19% in the partition and VDD
 1.71% and VSS 1.78% at the top, 2.40% and 2.45% for the unit at 1.25 times
-the virus power. Both levels also pass ``signoff run --release``. The
-README and the release record give the details and what is still open.
-On that layout ``make handoff`` gathers the layout, abstracts, timing views,
-netlists and SPEF, and every mode's SDC reads alone at every corner, but it
-stops at the top's activity file: in a bare OpenSTA session 39,678 of its
-196,181 entries do not take, although each names a pin or port of the
-netlist. OpenSTA keeps no user activity on the partitions' and SRAMs' pins
-nor on the buffer and inverter chains that their outputs drive, so a tool
-that reads the file must be checked for the same, and the hand-off is not
-complete. The
+the virus power. ``make handoff`` then gathers every view above and passes
+its read-back checks, with the one listed miss on reading the activity with
+the timing views (see Reading the virus activity). The layout is that of
+commit ``a42059b``, rebuilt byte for byte. The README and the release record
+give the details and what is still open. The
 generated tables on this page come from the abstract views of that layout.

@@ -53,16 +53,16 @@ references. Timing the flow's layout in the flow's own timer with sign-off's
 parasitics (``build/signoff/base_timing/parasitics/SS.spef``, a ``--only
 slack,clocks`` run) answers both:
 
-==========================================  =============  ============  ==============
-100 worst endpoints of sign-off, func       flow's own     sign-off's    sign-off
-(flow minus sign-off, ps)                   parasitics     parasitics
-==========================================  =============  ============  ==============
-SS setup, mean                              -4.3           -2.5
-SS setup, range                             -18.3 to 24.8  -12.6 to 0.1
-FF hold, mean                               0.5            0.0
-FF hold, range                              -1.2 to 1.7    -0.1 to 0.1
-worst SS endpoint, ``u_part0/xchg_in[290]``  21.4           1.2           1.5
-==========================================  =============  ============  ==============
+============================================  =============  ============  ==============
+100 worst endpoints of sign-off, func         flow's own     sign-off's    sign-off
+(flow minus sign-off, ps)                     parasitics     parasitics
+============================================  =============  ============  ==============
+SS setup, mean                                -4.3           -2.5
+SS setup, range                               -18.3 to 24.8  -12.6 to 0.1
+FF hold, mean                                 0.5            0.0
+FF hold, range                                -1.2 to 1.7    -0.1 to 0.1
+worst SS endpoint, ``u_part0/xchg_in[290]``   21.4           1.2           1.5
+============================================  =============  ============  ==============
 
 The layout tool's own extraction is the cause of the gap. With the same rules
 file it gives other wire segments and capacitances than the open extractor
@@ -116,16 +116,16 @@ as chains of RVT BUFx4 that missed by 69 ps on the extracted routes; with a
 setup margin of 50 ps they are repaired in LVT. The register file's event
 counters (a 24-level carry chain) stay between +8 and +30 ps.
 
-========================  ========  ========  ======  ======  ========
-Run                       Commit    Setup SS  TNS     Hold FF Cells
-========================  ========  ========  ======  ======  ========
-top_route_final           733a9eb   +18.8*    0       +6.9    72,574
-top_closure_tree          600336e   +22.1*    0       +8.7    71,972
-top_closure_extract       uncommit. -74.7     -74.7   +1.3    65,726
-top_closure_margins       4a514c7   +21.0     0       +2.7    70,582
-top_closure_lines3        e6b215c   +34.6     0       +9.7    69,316
-top_closure_lines5        03d5f22   +17.3     0       +0.3    65,458
-========================  ========  ========  ======  ======  ========
+========================  =========  ========  ======  =======  ========
+Run                       Commit     Setup SS  TNS     Hold FF  Cells
+========================  =========  ========  ======  =======  ========
+top_route_final           733a9eb    +18.8*    0       +6.9     72,574
+top_closure_tree          600336e    +22.1*    0       +8.7     71,972
+top_closure_extract       uncommit.  -74.7     -74.7   +1.3     65,726
+top_closure_margins       4a514c7    +21.0     0       +2.7     70,582
+top_closure_lines3        e6b215c    +34.6     0       +9.7     69,316
+top_closure_lines5        03d5f22    +17.3     0       +0.3     65,458
+========================  =========  ========  ======  =======  ========
 
 (* the layout tool's own parasitics; the other rows are on the open
 extractor's. top_closure_extract had the drop and fail-bit moves but the old

@@ -1,5 +1,5 @@
 Top, second pass to routing: scan, outline, grid and the last setup misses
-=========================================================================
+==========================================================================
 
 Runs ``top_route_scan`` to ``top_route_final``, commits ``fb42cf0`` to
 ``733a9eb``, on the partition of runs/part_route_second.rst.

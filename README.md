@@ -19,20 +19,22 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks in the bands beside
 them, and the exchange port registers in the east fence.
 
-**Both levels are signed off.** `make signoff` from a clean clone of commit
-`a42059b` gave SIGNOFF PASS for the partition (27 checks) and for the top
-(29 checks), and the project's own checks passed, in 177 minutes
-(runs/release_1_0.rst). signoff/pending is empty. Both levels also pass
-`signoff run --release` on commit `5d949e4`, which adds only the recorded
-figures: the partition with 28 checks and the top with 30. Release 1.0 is
-that commit, but it is not handed off yet: `make handoff` stops at its check
-of the top's activity file (see Closed and open).
+**Release 1.0 is commit `1848930`: signed off and handed off.** From a
+clean clone of it, `make signoff` ran each level's whole sign-off run with
+`--release` and gave SIGNOFF PASS for the partition (28 checks) and for the
+top (30 checks), the project's own checks passed, in 201 minutes, and `make
+handoff` gathered the views that chip integration takes and passed its
+read-back checks, with one listed miss in how OpenSTA reads the activity
+file (see Closed and open; runs/release_1_0.rst). signoff/pending is empty.
+Its layout is that of commit `a42059b`, which was signed off first: the
+rebuild's DEF, netlists and timing views equal that build's byte for byte.
 
 ## Targets and results
 
 Every figure below is of the layout of commit `a42059b`, from the whole runs
-of its `make signoff` in a clean clone (runs/release_1_0.rst,
-runs/excerpts/), unless its row names another run.
+of its `make signoff` in a clean clone, unless its row names another run;
+the release runs of commit `1848930`, on the same layout, gave every figure
+again unchanged (runs/release_1_0.rst, runs/excerpts/).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,9 +61,11 @@ runs/excerpts/), unless its row names another run.
 | Cells, unit | 192,000 (estimate) | 202,041 routed | both whole runs |
 | Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% lines and branches | whole runs |
 
-Each SRAM counts in the power and IR-drop figures with its abstract
-Liberty's power (about 3.2 mW at the virus load) and 4 mW more from the
-sign-off limits, an estimate, because the SRAM is an abstract model; paths through
+The requirements count each SRAM at 4 mW, an estimate, taking its abstract
+model to have no power. Its Liberty does carry pin power and leakage, about
+3.2 mW at the virus load, and sign-off adds the 4 mW of its limits to that, so
+each SRAM counts at about 7.2 mW in the power and IR-drop figures, and the
+unit's 370.7 mW holds about 26 mW more than the requirements' count. Paths through
 the SRAMs rest on its typical-only timing view, which the constraints derate
 by 10% each way. Power and IR drop are taken over one phase's sending window
 of the workload run, the virus load.
@@ -82,7 +86,10 @@ lock-up latches, sign-off of both levels from one clean `make signoff` with
 the figures recorded in runs/signoff.csv, the project's own checks on the
 final layout (scan shift through every chain, four-state reset, flat timing,
 clock spread, utilization and channels, SLVT share, IR drop across the
-hierarchy), and every row of doc/design_review.rst. The flow extracts its
+hierarchy), every row of doc/design_review.rst, and release 1.0 with its
+hand-off: `make signoff` under the release bars and `make handoff` from a clean
+clone of `1848930`, with three DRC draws of the top passed on that layout.
+The flow extracts its
 parasitics with the same open extractor as sign-off; on the final layout its
 routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
 (runs/top_closure.rst). The last electrical miss, 43 scan-enable pins at
@@ -90,15 +97,19 @@ routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
 
 Open:
 
-- The hand-off of release 1.0. `make handoff` gathers the views and checks every mode's SDC alone at
-  every corner, but stops at the top's activity file: in a bare OpenSTA
-  session 39,678 of its 196,181 entries do not take, although each names a
-  pin or port of the netlist: OpenSTA keeps no user activity on the
-  partitions' and SRAMs' own pins nor on the 31,487 pins of the buffer and
-  inverter chains that their outputs drive (31,478 of those are among the
-  misses), not even one set by `set_power_activity`, and then reads the
-  top's own cells at 157.8 mW against sign-off's 187.2 mW. The check stays
-  as it is and fails, so the hand-off is not complete.
+- One listed miss of the hand-off: read with the timing views of the
+  partitions and SRAMs, OpenSTA (3.1.0, and OpenROAD's timer alike) keeps
+  156,503 of the unit activity file's 196,181 entries, because its activity
+  propagation passes no clock-to-output arc and it keeps a set activity only
+  where that propagation arrives; the macros' outputs and the logic that
+  only they drive lose theirs, and the unit's own cells read 157.8 mW. The
+  file is complete (an entry for every pin and port), and with the handed-off
+  power views (the same Liberty without timing groups) OpenSTA keeps every
+  entry and gives the unit's own cells 187.20 mW against sign-off's
+  187.17 mW. `make handoff` still runs the failing check and reports it.
+- Each SRAM counts at about 7.2 mW rather than the requirements' 4 mW (see
+  above): sign-off adds the limits' 4 mW to the power that the SRAM's
+  abstract Liberty gives.
 
 signoff/pending is empty: no check is known to fail on the final layout.
 
@@ -117,9 +128,11 @@ it (about 16 minutes).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off command on each, one after the other, and then the project's
-own checks (`make own-checks`). `make handoff` then gathers the views that
-chip integration takes in `build/handoff` from those layouts and runs (doc/
-integration.rst). `make ir-maps` draws the top's IR-drop maps from the last
+own checks (`make own-checks`); `PART_SIGNOFF_FLAGS=--release` and
+`TOP_SIGNOFF_FLAGS=--release` make those runs the release runs. `make
+handoff` then gathers the views that chip integration takes in
+`build/handoff` from those layouts and runs, checks each by reading it back,
+and lists them in `build/handoff/manifest.rst` (doc/integration.rst). `make ir-maps` draws the top's IR-drop maps from the last
 sign-off run, `make top-cell-kinds` counts the top's added cells by kind,
 `make model` runs the Murphi models, and `make bench` the testbench alone.
 Build products go to `build/`. The top's whole sign-off needs about 20 GB of
