@@ -253,7 +253,8 @@ from the netlist's roots arrives, and that propagation passes no
 clock-to-output arc. Read with the timing views of the partitions and SRAMs,
 39,678 of the unit's 196,181 entries therefore do not hold: the macros' outputs
 and the logic that only they drive, which then count as idle, and the unit's
-own cells come to 157.8 mW. With the power views in their place each macro
+own cells come to about 157 mW (an OpenSTA session of the hand-off's files with
+the func SDC at TT and the SPEF, outside the hand-off's checks). With the power views in their place each macro
 output is a root, every entry holds, and OpenSTA gives sign-off's figures::
 
     read_liberty <the kit's TT cell Liberty, RVT and LVT>

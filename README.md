@@ -102,7 +102,8 @@ Open:
   156,503 of the unit activity file's 196,181 entries, because its activity
   propagation passes no clock-to-output arc and it keeps a set activity only
   where that propagation arrives; the macros' outputs and the logic that
-  only they drive lose theirs, and the unit's own cells read 157.8 mW. The
+  only they drive lose theirs, and the unit's own cells read about 157 mW
+  (an OpenSTA session of the hand-off's files, outside its checks). The
   file is complete (an entry for every pin and port), and with the handed-off
   power views (the same Liberty without timing groups) OpenSTA keeps every
   entry and gives the unit's own cells 187.20 mW against sign-off's
