@@ -2,7 +2,7 @@
 #
 # make ci        what every landing must pass
 # make model     replay protocol models (outside CI)
-# make signoff   every level from a clean checkout, then sign-off
+# make signoff   every level from a clean checkout, ECO 1 included, then sign-off
 # make handoff   the views that chip integration takes
 
 SHELL := /bin/bash
@@ -14,6 +14,7 @@ BUILD := build
 include tools/tools.mk
 include flow/part.mk
 include flow/top.mk
+include flow/eco1.mk
 include tb/bench.mk
 include murphi/model.mk
 include checks/checks.mk
@@ -24,7 +25,9 @@ SIGNOFF := signoff
 .PHONY: signoff-early-checks
 signoff-early-checks:
 	$(SIGNOFF) run signoff/xru_part.toml --only lock,design,bench --out $(BUILD)/signoff/ci_part
-	$(SIGNOFF) run signoff/xru_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/xru_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top
+	$(MAKE) --no-print-directory eco1-src
+	$(SIGNOFF) run signoff/xru_top_eco1.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_eco1
 
 .PHONY: ci
 ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early top-check-floorplan
@@ -36,9 +39,20 @@ ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early to
 # sources, make top-abstract rebuilds it first, and handoff-inputs then stops
 # the target, because its GDS and DEF are not the files that the runs judged;
 # it also stops on any missing input. So every view is of the signed-off layout.
+# The unit's layout is that of ECO 1 (release 1.1). Release 1.0's views come
+# from the same targets with HANDOFF_RELEASE=1.0.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_PART_RUN ?= $(BUILD)/signoff/xru_part
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_BUILD := $(BUILD)/xru_top
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/xru_top
+HANDOFF_ABSTRACT := top-abstract
+else
+HANDOFF_TOP_BUILD := $(ECO1)
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/xru_top_eco1
+HANDOFF_ABSTRACT := eco1-abstract
+endif
+HANDOFF_PART_RUN ?= $(BUILD)/signoff/xru_part
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
 # The writer's timer and OpenSTA can each take a different register as the
@@ -47,12 +61,12 @@ HANDOFF_MODES := func shift bist
 HANDOFF_SLACK_PS := 10
 HANDOFF_PART_FILES := $(BUILD)/xru_part/final/xru_part.v $(BUILD)/xru_part/abstract/xru_part.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/xru_part/abstract/xru_part_$(corner).lib)
-HANDOFF_TOP_FILES := $(BUILD)/xru_top/final/xru_top.gds $(BUILD)/xru_top/final/xru_top.v $(BUILD)/xru_top/abstract/xru_top.lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/xru_top/abstract/xru_top_$(corner).lib)
+HANDOFF_TOP_FILES := $(HANDOFF_TOP_BUILD)/final/xru_top.gds $(HANDOFF_TOP_BUILD)/final/xru_top.v $(HANDOFF_TOP_BUILD)/abstract/xru_top.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_BUILD)/abstract/xru_top_$(corner).lib)
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(corner).spef)
 handoff_run_files = $(1)/report.json $(1)/activity/activity.tcl $(call handoff_spefs,$(1))
 HANDOFF_INPUTS = $(HANDOFF_PART_FILES) $(HANDOFF_TOP_FILES) $(BUILD)/xru_part/final/xru_part.gds \
-    $(BUILD)/xru_part/final/xru_part.def $(BUILD)/xru_top/final/xru_top.def \
+    $(BUILD)/xru_part/final/xru_part.def $(HANDOFF_TOP_BUILD)/final/xru_top.def \
     $(call handoff_run_files,$(HANDOFF_PART_RUN)) $(call handoff_run_files,$(HANDOFF_TOP_RUN)) \
     $(HANDOFF_TOP_RUN)/ir/VDD.voltage.csv $(HANDOFF_TOP_RUN)/ir/VSS.voltage.csv
 
@@ -83,7 +97,7 @@ endef
 
 .PHONY: handoff handoff-inputs handoff-views handoff-sdc handoff-power handoff-manifest
 handoff:
-	$(MAKE) --no-print-directory top-abstract
+	$(MAKE) --no-print-directory $(HANDOFF_ABSTRACT)
 	$(MAKE) --no-print-directory handoff-inputs
 	rm -rf $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-views handoff-sdc handoff-power handoff-manifest
@@ -94,7 +108,7 @@ handoff:
 handoff-inputs:
 	$(call handoff_inputs,$(HANDOFF_INPUTS))
 	python3 flow/handoff_manifest.py verify $(HANDOFF_PART_RUN) $(BUILD)/xru_part/final/xru_part.gds $(BUILD)/xru_part/final/xru_part.def
-	python3 flow/handoff_manifest.py verify $(HANDOFF_TOP_RUN) $(BUILD)/xru_top/final/xru_top.gds $(BUILD)/xru_top/final/xru_top.def
+	python3 flow/handoff_manifest.py verify $(HANDOFF_TOP_RUN) $(HANDOFF_TOP_BUILD)/final/xru_top.gds $(HANDOFF_TOP_BUILD)/final/xru_top.def
 
 # Layout, abstracts, netlists and SPEF. Where the run extracted one RC set
 # for every corner, one SPEF goes out per level. The partition's views are
@@ -143,7 +157,7 @@ handoff-sdc-%:
 	hold=$$(python3 flow/handoff_manifest.py figure $(HANDOFF_TOP_RUN) hold_slack_$(handoff_mode)_$(handoff_corner)_ns) \
 	  || { echo "$$hold"; exit 1; }; \
 	HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) HANDOFF_SDC="$(HANDOFF_SDC_$(handoff_mode))" \
-	  HANDOFF_SPEF=$$spef HANDOFF_OUT=$(HANDOFF)/$$name.sdc.new \
+	  HANDOFF_SPEF=$$spef HANDOFF_OUT=$(HANDOFF)/$$name.sdc.new TOP_BUILD=$(HANDOFF_TOP_BUILD) \
 	  $(HANDOFF_LAYOUT) -log $$log.write.log flow/handoff_sdc.tcl > $$log.write.log.out 2>&1 \
 	  || { grep -v '^read \|INFO ODB' $$log.write.log.out | tail -20; exit 1; }; \
 	export CHECK_DESIGN=xru_top CHECK_NETLIST=$(HANDOFF)/xru_top.v CHECK_SPEF=$$spef \
@@ -217,13 +231,16 @@ handoff-power:
 
 handoff-manifest:
 	python3 flow/handoff_manifest.py write --handoff $(HANDOFF) --part-run $(HANDOFF_PART_RUN) --top-run $(HANDOFF_TOP_RUN) \
-	  --part-stamps $(wildcard $(BUILD)/xru_part/*/inputs.sha) --top-stamps $(wildcard $(BUILD)/xru_top/*/inputs.sha) \
-	  --tolerance $(HANDOFF_SLACK_PS) --listed-misses $(HANDOFF_LISTED_MISSES)
+	  --part-stamps $(wildcard $(BUILD)/xru_part/*/inputs.sha) \
+	  --top-stamps $(wildcard $(BUILD)/xru_top/*/inputs.sha) $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(wildcard $(ECO1)/*/inputs.sha)) \
+	  --tolerance $(HANDOFF_SLACK_PS) --listed-misses $(HANDOFF_LISTED_MISSES) --release $(HANDOFF_RELEASE)
 
-# every level from a clean checkout to GDS, the sign-off command on each
-# (one whole run at a time), then the project's own checks
+# Every level from a clean checkout to GDS, ECO 1 on the routed 1.0 top
+# included, then the sign-off command on the partition and on the ECO'd top
+# (one whole run at a time) and the project's own checks on the ECO'd layout.
+# The 1.0 top's own sign-off stays runnable as make top-signoff.
 .PHONY: signoff
 signoff:
 	$(MAKE) part-signoff
-	$(MAKE) top-signoff
-	$(MAKE) own-checks
+	$(MAKE) eco1-signoff
+	$(MAKE) eco1-own-checks

@@ -263,3 +263,99 @@ cycles. The other three cases failed.
        both lanes, then a repeat) and the ``replay`` run (257-word lane); the
        word count stops at 256, so no row past a lane's own is written
      - closed
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (the ``DERR_LANES`` register, doc/eco1.rst) was read
+against the interface specification and the routed 1.0 top, with the RTL
+patch and the first edit script, by a reviewer who had no part in them. The
+RTL patch was found to meet the specification (set in cycle ``d+2``, a clear
+and an event on one bit, byte strobes, bits 31:16, reset, a read in the first
+cycle after reset), only the two listed register groups change their cones,
+the sweep removes nothing that bits 31:16 share, and the scan splice joins two
+``core_clk`` flops of one leaf with an even count. Eight faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 20 8
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 19. The new reset inverter joins ``u_core_reset.rst_n_stage[1]``, which
+       starts the top's worst 1.0 path (``u_regs.lane_en[7]``, +26.1 ps at SS
+       in sign-off), and its first place lies 66 um away, about six times the
+       net's present 2.4 fF. 1.0 cells may not be resized and only the read
+       path was to be timed. Joined directly, the routed path read -10.7 ps,
+       and two register nets that dont_touch kept from repair reached 470 ps
+       of slew.
+     - serious
+     - Every 1.0 net that gains loads reaches them through a buffer of its own
+       beside its driver (924 buffers). The routed path reads +16.4 ps in the
+       flow, and no pin is over the slew limit.
+     - routed timing and electrical reports of ``make eco1-final``; sign-off's
+       slack and electrical checks of the ECO'd top
+     - open
+   * - 20. The plan timed one path, on global routes only, and quoted figures
+       of an older layout (the read path now has +252 ps at SS). Joined at the
+       leaves' own nets, the new cones bypass the hold buffers that 1.0 needed
+       on the write crossing, and global routes read the spine up to 90 ps
+       optimistic.
+     - serious
+     - The whole top is timed on the global routes before and after repair,
+       with 1.0 on its own global routes as the baseline; the repair keeps
+       the 1.0 margins, hold repair keeps the setup margin, and the routed top
+       is extracted and timed at SS and FF. Sign-off then times every mode.
+     - ``build/xru_top_eco1/edit`` reports, routed timing, sign-off's slack check
+     - open
+   * - 21. Placed at the mean of their pins, the new flops land 66 to 78 um
+       from ``clknet_leaf_56_core_clk``, whose 23 sinks lie within 8.6 um of
+       its buffer, and the scan enable net of ``u_regs.irq_status[0]`` gains
+       16 far loads. 1.0 missed the clock pin slew limit with leaf wires of
+       about 30 um.
+     - serious
+     - The new flops start on ``u_regs.irq_status[0]`` and are legalized
+       beside it (x 179.8 to 187.2 um, y 146.6 to 151.2 um).
+     - sign-off's clocks check (clock pin slew, port registers), ``make
+       check-skew`` on the ECO'd layout
+     - open
+   * - 22. The project's own checks read the 1.0 top's views, so a dropped or
+       reversed hop of the scan splice would pass the whole ECO sign-off
+       (equivalence holds ``scan_en`` at 0).
+     - serious
+     - ``make eco1-own-checks`` runs every own check on the ECO'd views and the
+       patched RTL, and ``make signoff`` runs it.
+     - ``make eco1-own-checks`` (scan shift through every chain)
+     - open
+   * - 23. The first places span x 28 to 191 um, a window of about 337,000
+       fill cells, and goals taken from the ECO's own record are circular.
+     - minor
+     - Fill is taken out only around each new cell's first place. The goals
+       bound the change by the record's figures, and any later edit that
+       grows it fails them.
+     - sign-off's frozen and goals checks
+     - open
+   * - 24. As first written, a new flop read by another cone was not a leaf
+       that the database holds, which stops the stage.
+     - minor
+     - New flops are leaves of their own kind, joined to their new QN nets.
+     - ``make eco1-edit``
+     - closed
+   * - 25. The plan said that the sweep removes hold buffers on the old D nets;
+       every ``axi_rdata`` D pin is driven directly by a gate.
+     - minor
+     - The plan is corrected.
+     - doc/eco1.rst
+     - closed
+   * - 26. The 1.0 design file names the frozen RTL and testbench, so the bench,
+       gate simulation and rtl checks would judge 1.0 and never
+       ``DERR_LANES``, and the 1.0 configuration cannot be included because
+       its files would clash.
+     - minor
+     - ``designs/xru_top_eco1.json`` names the patched copy, and
+       ``signoff/xru_top_eco1.toml`` carries the 1.0 entries with its own files.
+     - ``signoff validate``; sign-off's design, bench, gatesim and rtl checks
+     - closed

@@ -273,6 +273,8 @@ Offset   Name                    Access  Reset       Fields
 0x018    NOT_REPLAYABLE_COUNT    RC      0           ``sync_done`` cycles with ok 0
 0x020    DERR_INFO               RC      0           [31] valid, [19:16] lane, [7:0] syndrome
 0x024    DERR_OFFSET             RO      0           [15:0] phase cycle of the take
+0x028    DERR_LANES              W1C     0           [15:0] lane ``n`` delivered an uncorrectable
+                                                     word (new in release 1.1)
 0x040    CORR_COUNT[n]           RC      0           corrected words of lane n, at 0x040 + 4n
 0x080    UNCORR_COUNT[n]         RC      0           uncorrectable words of lane n, at 0x080 + 4n
 0x0C0    CONFLICT_COUNT[n]       RC      0           schedule conflicts of lane n, at 0x0C0 + 4n
@@ -290,6 +292,14 @@ the figure stops at 0xFFFF). While ``valid`` is 1 later uncorrectable words
 change neither register. A write to ``DERR_INFO`` clears both. When two lanes
 deliver uncorrectable words in the same cycle, the lower lane number is
 captured.
+
+``DERR_LANES`` (new in release 1.1; it reads 0 in release 1.0) keeps every
+lane that delivered an uncorrectable word since its bit was last cleared, so
+that firmware can tell a failing link, which hits the lanes that read one
+bus, from a failing tile. Bit ``n`` is set by exactly the event that counts
+in ``UNCORR_COUNT[n]``, with the same timing, and several lanes in one cycle
+set their bits together. A write clears each bit of 15:0 that has a 1 in its
+data and its byte strobe set, and leaves the others. Bits 31:16 read 0.
 
 Every register that an event sets lives in the ``core_clk`` domain, so no
 event is lost between two ``axi_clk`` edges. The rules where requests meet:
