@@ -27,7 +27,7 @@ signoff-early-checks:
 	$(SIGNOFF) run signoff/xru_part.toml --only lock,design,bench --out $(BUILD)/signoff/ci_part
 	$(SIGNOFF) run signoff/xru_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top
 	$(MAKE) --no-print-directory eco1-src
-	$(SIGNOFF) run signoff/xru_top_eco1.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_eco1
+	$(SIGNOFF) run signoff/xru_top_eco1.toml --only lock,design,bench,mutants,faults -j $(THREADS) --out $(BUILD)/signoff/ci_top_eco1
 
 .PHONY: ci
 ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early top-check-floorplan

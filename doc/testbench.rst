@@ -410,3 +410,76 @@ twelve runs. The bench leaves out the following.
   protocol. The bench takes words there only with the deepest hold, so that
   none of them conflict, and checks that none is delivered after the repeat
   starts.
+
+Release 1.1 (ECO 1)
+-------------------
+
+The bench of release 1.1 is the frozen bench above with
+``eco/eco1_bench.patch`` applied, which make applies to a copy in
+``build/xru_top_eco1/src`` (``make eco1-bench``). The model gains
+``DERR_LANES``: bit ``n`` is set on exactly the delivery that counts in
+``UNCORR_COUNT[n]``, a write clears ``bits & ~(data[15:0] & strobes)``, and
+a core reset clears it. Every full register comparison reads it too, so every
+run checks it. The runs stay the same twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - New checks of ``DERR_LANES``
+   * - ``codec``
+     - 0 after clean and corrected words; 0x0890 after a double error that
+       reaches lanes 4, 7 and 11 in one cycle; each lane alone, sixteen
+       times (a double error beside a corrected word on the next lane and a
+       conflicting take of the same word), reading exactly ``1 << n`` and
+       cleared by a write of ``1 << n``.
+   * - ``registers``
+     - 0 after reset; 0xFFFF with every lane hit in one cycle; writes of
+       0xFFFFFFFF with no strobe, of 0 with all strobes and of 0xFFFFFFFF with
+       the strobes of bytes 3 and 2 leave 0xFFFF; 0x3CA5 with byte 0's strobe
+       gives 0xFF5A and 0xC3FF with byte 1's gives 0x3C5A; a write at 0x02B
+       clears bit 1 (address bits 1:0 ignored); writes to 0x02C, 0x428,
+       0x828, 0xC28, lane 10's counters, ``DERR_OFFSET``, ``DERR_INFO`` and
+       ``IRQ_STATUS`` leave it. Every read compares all 32 bits, so bits
+       31:16 must read 0. The loop over unlisted offsets now uses 0x02C.
+   * - ``crossing``
+     - The delay from a delivery to ``UNCORR_COUNT[14]`` and to
+       ``DERR_LANES`` is one cycle, so the effect holds from cycle ``d+2``.
+       A clear of bits 14, 9 and 1 meets an event on bit 14 from two cycles
+       before to two cycles after the clear's core cycle: bits 9 and 1
+       always clear, and bit 14 stays set exactly when its event falls in or
+       after the clear's cycle. The two-lane case on both ``axi_clk`` phases
+       expects 0x2040.
+   * - ``reset_core``
+     - 0xFFFF in mid-traffic, then a 10-cycle core reset under traffic with a
+       read of ``DERR_LANES`` waiting, which is taken in the first cycle
+       that the slave accepts after the reset (within eight cycles of its
+       end) and reads 0.
+   * - ``reset_min``
+     - A bit set before an AXI reset alone is still set after it.
+
+Twenty-one changes to the new register's RTL, each made to a copy of the
+patched ``xru_regs.sv`` outside the repository, were all caught: the set
+taken from corrected words, no set, lanes rotated, a set only while
+``DERR_INFO`` is clear, a set one cycle late (``crossing``), each byte cleared
+by the other byte's strobe, without its strobe or without data, byte 1
+cleared from data byte 0, an event lost to a clear, a clear lost to an event,
+the clear applied after the event (``crossing``), a reset to all ones, no
+reset, the bits repeated in 31:16, the read or the write at 0x02C, a write
+decode on index bits 3:0 only, a clear by writes to ``IRQ_STATUS``, and a
+clear held for the whole two-cycle write request (``crossing``). Six of
+them stand as faults of ``signoff/xru_top_eco1.toml``, which sign-off plants
+in the ECO's RTL patch, because its draw of mutants over the whole top may
+take none of the new bits.
+
+The bench's event timing is now checked against a figure for
+``UNCORR_COUNT`` and ``DERR_LANES``. The other counters and capture
+registers keep the 1.0 check of the ``crossing`` run.
+
+A weakness of the frozen bench is kept as it is: the ``registers`` step that
+brings every counter of every lane above 0 takes its double errors with
+holds of ``ALIGN_DEPTH`` or more, so each of them is a conflict, and
+``UNCORR_COUNT`` stays at 0 there for every lane but 3 and 12. The new
+``codec`` checks raise every lane's ``UNCORR_COUNT`` and compare it with the
+model.

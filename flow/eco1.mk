@@ -146,3 +146,10 @@ $(ECO1)/abstract/$(TOP).lef: $(ECO1)/abstract/$(TOP)_SS.lib
 $(ECO1)/final/report/layers.txt: $(ECO1)/final/report/layout.txt $(T)/final/report/layout.txt flow/eco_layers.py
 	python3 flow/eco_layers.py $(T)/final/$(TOP).def $(ECO1)/final/$(TOP).def > $@
 	@cat $@
+
+# picture of the ECO's side of the spine: 1.0 cells, new cells and flops,
+# and the places of the swept gates
+ECO1_PICTURE_AREA := 20 95 235 205
+$(ECO1)/$(TOP)_eco1.png: $(ECO1)/final/report/layout.txt checks/eco_picture.py checks/ir_map.py
+	python3 checks/eco_picture.py --before $(T)/final/$(TOP).def --after $(ECO1)/final/$(TOP).def \
+	  --lef $(KIT_LEFS) --area $(ECO1_PICTURE_AREA) --flops 'u_regs.derr_lanes*' --out $@
