@@ -27,3 +27,6 @@ top_closure_lines3,e6b215c,xru_top,final,34.6,0.0,9.7,157,0,10122.5,44.8,trunks 
 top_closure_lines5,uncommitted,xru_top,final,17.3,0.0,0.3,,0,9825.0,44.6,trunks on five lines over 45% of each band; M8 and M9 straps 2 um; -51.0 ps before 238 Vt swaps
 top_release,0c389dc,xru_top,final,20.4,0.0,13.0,91,0,10045.7,44.7,no chain ends on a synchronizer's first stage; +4.7 ps before 44 Vt swaps; the release run's whole top sign-off was stopped by the out-of-memory killer
 top_scan_slew,a42059b,xru_top,final,25.6,0.0,12.4,84,0,10027.7,44.7,scan_en and scan_mode tree drivers over 288 ps upsized after the global-route repair (3); +11.3 ps before 34 Vt swaps; sign-off slack electrical clocks power and IR pass
+eco1_first,uncommitted,xru_top,final,-23.1,-55.1,12.4,,0,,,ECO 1 with the new cones joined straight to the 1.0 nets: 1.0 paths from the reset and event flops lost setup and two register nets reached 470 ps of slew
+eco1_second,uncommitted,xru_top,final,5.4,0.0,12.4,,0,,,a buffer on every 1.0 net that gains loads; six hold buffers on a new D pin left +5.4 ps at SS
+eco1_third,1f9bd2c,xru_top,final,16.4,0.0,12.4,105,0,10142.2,44.8,ECO 1 on the routed 1.0 top: 1863 cells added (924 of them buffers on 1.0 nets) and 445 swept; hold repair keeps the setup margin
