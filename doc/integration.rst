@@ -10,6 +10,12 @@ outline, so the chip routes nothing across the unit, and the unit takes its
 supply on M8 and M9 from the bumps above it. What the unit does at its pins is
 given in the Ocarina-XRU interface specification.
 
+Release 1.1 adds one register, ``DERR_LANES`` at offset 0x028 (interface
+specification, Register file), as an ECO on the routed layout of release 1.0
+(doc/eco1.rst). Its outline, pins, clocks, port budgets and supply grid are
+those of 1.0. The pin table below, generated from the 1.1 abstract, equals
+that of 1.0, and the clock insertion of ``axi_clk`` grows by at most 1 ps.
+
 Pins
 ----
 
