@@ -121,10 +121,14 @@ foreach entry $eco_gates {
     lassign $entry name master
     odb::dbInst_create $block [$db findMaster $master] $name
 }
+# The database holds the brackets of a flop's name escaped, as the netlist
+# reader stored 1.0's flops, and the new flops follow it. Unescaped, they
+# reached the DEF in a form that sign-off's extraction and power read as
+# another name, so their nets lost their parasitics.
 foreach entry $eco_new_registers {
     lassign $entry name master
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} { error "eco: $name is a $master" }
-    odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name
+    odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [string map {[ \\[ ] \\]} $name]
 }
 puts "eco: [llength $eco_gates] gates and [llength $eco_new_registers] flops created"
 
