@@ -68,6 +68,50 @@ global routes left 105 tracks of overflow on 94 gcell edges around the
 register file (1.0 had 84 tracks on its own global routes), all of which the
 detailed router cleared in 20 seconds.
 
+Sign-off runs
+-------------
+
+``make signoff`` ran from a clean clone of ``1f9bd2c`` with ``build`` a link
+to an empty folder (``THREADS=8 PART_SIGNOFF_FLAGS=--release``). The partition
+flow took 4 minutes and its ``--release`` run 12 minutes, with SIGNOFF PASS
+(28 checks) and every figure equal to release 1.0's but the simulator's run
+time. The 1.0 top then rebuilt from its frozen scripts, and its synthesized
+netlist, routed and final databases, final DEF and netlist equal those of the
+release 1.0 build byte for byte. The ECO's stages took 4 minutes.
+
+The ECO'd top's whole run (``--record`` and ``--release`` together are
+refused, since a release compares with the record) was started with
+``make eco1-signoff THREADS=10 ECO1_SIGNOFF_FLAGS=--record`` and stopped after
+63 minutes, once these had failed (runs/excerpts/eco1_first_signoff.txt)::
+
+    FAIL  parasitics   0 of 3 items passed, 3589 s
+            fail SS: 40 of 76775 loaded nets have no or partial parasitics
+            (unrouted or open?): _02160_, clknet_leaf_56_core_clk, eco1_n00183,
+            eco1_n00184, eco1_n00185 and 35 more
+    ERROR power        0 of 1 items passed, 3790 s
+            error run: the parasitics do not fit the layout (net
+            u_regs.derr_lanes\[10\]$_SDFF_PP0_ not found)
+
+The 40 nets are those on the pins of the sixteen new flops. The database
+holds the brackets of 1.0's flop names escaped (``u_regs.irq_status\[0\]``),
+as the netlist reader stored them, and the edit had created the new flops
+with plain brackets, which reached the DEF in a form that sign-off's
+extraction and power read as other names. The flow's routed figures are the
+same before and after the fix. ``95196ab`` creates them escaped; the
+layout is otherwise the same, and a ``--only parasitics`` run on it passed
+(3 of 3). The other 13 checks that had finished in the first run passed,
+``frozen`` among them (7 of 7 items; figures ``cells_added=1863
+cells_removed=445 cells_resized=0 cells_moved=0 nets_rerouted=4795``).
+
+The clone was then brought to ``95196ab`` and the same command run again;
+make redid the ECO's stages alone. After 116 minutes it had passed 23
+checks (lock, size, structure, design, bench, coverage, equiv, rtl, gatesim,
+crossings, mutants, frozen, drc, placement, lvs, grid, power, parasitics,
+electrical, slack, corners, macros and ir), with antenna not applicable (the
+kit has no antenna rules), and clocks, sdc, constrained, exceptions, routing,
+goals, levels, faults and record still running. IR drop read VDD 1.71% and
+VSS 1.78% at the virus load, as for 1.0.
+
 The change
 ----------
 

@@ -19,15 +19,36 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks in the bands beside
 them, and the exchange port registers in the east fence.
 
-**Release 1.0 is commit `1848930`: signed off and handed off.** From a
-clean clone of it, `make signoff` ran each level's whole sign-off run with
-`--release` and gave SIGNOFF PASS for the partition (28 checks) and for the
-top (30 checks), the project's own checks passed, in 201 minutes, and `make
-handoff` gathered the views that chip integration takes and passed its
-read-back checks, with one listed miss in how OpenSTA reads the activity
-file (see Closed and open; runs/release_1_0.rst). signoff/pending is empty.
-Its layout is that of commit `a42059b`, which was signed off first: the
-rebuild's DEF, netlists and timing views equal that build's byte for byte.
+**Release 1.0 is commit `1848930`: signed off and handed off. It is the
+signed-off release.** From a clean clone of it, `make signoff` ran each
+level's whole sign-off run with `--release` and gave SIGNOFF PASS for the
+partition (28 checks) and for the top (30 checks), the project's own checks
+passed, in 201 minutes, and `make handoff` gathered the views that chip
+integration takes and passed its read-back checks, with one listed miss in
+how OpenSTA reads the activity file (see Closed and open;
+runs/release_1_0.rst). Its layout is that of commit `a42059b`, which was
+signed off first: the rebuild's DEF, netlists and timing views equal that
+build's byte for byte.
+
+**Release 1.1 (ECO 1) is not signed off yet.** It adds one register,
+`DERR_LANES` at offset 0x028, as a scripted ECO on the routed 1.0 top
+(doc/eco1.rst, runs/eco1.rst): the RTL and testbench of 1.0 stay frozen, the
+change is a patch in `eco/`, and every placed cell, pin and clock-tree cell
+of 1.0 stays where it is. From a clean clone of `1f9bd2c`, `make signoff`
+rebuilt the partition and the 1.0 top (whose DEF, netlist and databases
+equal release 1.0's byte for byte) and made the ECO, and the partition's
+`--release` run gave SIGNOFF PASS (28 checks, every figure equal to 1.0's).
+The ECO'd top's first whole run failed on the parasitics of the new flops'
+nets, a naming fault of the edit that `95196ab` fixed. The second whole run,
+from the same clone brought to `95196ab` (make then redid the ECO's stages
+alone), has passed 23 checks so far, among them equivalence with
+the resynthesized patched RTL and with the patched RTL, the bench and gate
+simulation, mutants, `[frozen]`, DRC, LVS, parasitics, slack in every mode
+and corner, electrical, power and IR drop (VDD 1.71%, VSS 1.78%, as in 1.0);
+clocks, the constraint checks (sdc, constrained, exceptions), routing,
+goals, levels, faults and the record are still running.
+The 1.1 release run (`signoff run --release`, which needs the recorded
+figures from a run of their own) and the 1.1 hand-off are still to be made.
 
 ## Targets and results
 
@@ -89,7 +110,13 @@ clock spread, utilization and channels, SLVT share, IR drop across the
 hierarchy), every row of doc/design_review.rst, and release 1.0 with its
 hand-off: `make signoff` under the release bars and `make handoff` from a clean
 clone of `1848930`, with three DRC draws of the top passed on that layout.
-The flow extracts its
+For release 1.1, closed: the
+specification of `DERR_LANES`, the RTL and bench patches (the bench caught
+21 changes of the new register, six of which stand as sign-off faults that CI
+plants), the review of the ECO plan by a reviewer who had no part in it, the
+scripted ECO on the routed 1.0 top with its own sign-off configuration
+(`[frozen]`, goals, faults), and the rebuild of the 1.0 top from its frozen
+scripts, byte for byte. The flow extracts its
 parasitics with the same open extractor as sign-off; on the final layout its
 routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
 (runs/top_closure.rst). The last electrical miss, 43 scan-enable pins at
@@ -97,6 +124,11 @@ routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
 
 Open:
 
+- Release 1.1: the ECO'd top's sign-off (see the status above), its
+  `--release` run from a clean clone once its figures are recorded, and its
+  hand-off. Until then release 1.0 is the signed-off release. The rows of
+  doc/design_review.rst from the ECO 1 review that the sign-off run covers
+  stay open until it passes.
 - One listed miss of the hand-off: read with the timing views of the
   partitions and SRAMs, OpenSTA (3.1.0, and OpenROAD's timer alike) keeps
   156,503 of the unit activity file's 196,181 entries, because its activity
@@ -111,8 +143,13 @@ Open:
 - Each SRAM counts at about 7.2 mW rather than the requirements' 4 mW (see
   above): sign-off adds the limits' 4 mW to the power that the SRAM's
   abstract Liberty gives.
+- Found by the 1.0 review and left for later work: the top adds 50,203 cells
+  after synthesis (19,584 broadcast repeaters, 14,692 setup-repair cells and
+  9,897 hold buffers), whose own power is about half of the unit's, and the
+  partition's hold at FF is +2.2 ps.
 
-signoff/pending is empty: no check is known to fail on the final layout.
+signoff/pending is empty: no check is known to fail on the signed-off 1.0
+layout, and none is listed for the ECO'd top.
 
 ## Rebuilding
 
@@ -120,24 +157,32 @@ The checks that every landing must pass run with
 
     make ci
 
-which runs `signoff run --only lock,design,bench` on both levels (with
-mutants on the top, which holds every module), the partition's flow through
-global placement with its floorplan and scan checks, equivalence of that
-netlist with the RTL, `signoff run --early` on both levels, and the top's
-flow through placement with its floorplan and scan checks. `.ci/run` calls
-it (about 16 minutes).
+which runs `signoff run --only lock,design,bench` on both levels and on the
+ECO'd top, with mutants and the faults of the new register on the ECO'd top
+(the 1.0 top's RTL and bench are frozen, and the ECO's patched copy holds
+every module), the partition's flow through global placement with its
+floorplan and scan checks, equivalence of that netlist with the RTL,
+`signoff run --early` on both levels, and the top's flow through placement
+with its floorplan and scan checks. `.ci/run` calls it (about 18 minutes).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-whole sign-off command on each, one after the other, and then the project's
-own checks (`make own-checks`); `PART_SIGNOFF_FLAGS=--release` and
-`TOP_SIGNOFF_FLAGS=--release` make those runs the release runs. `make
-handoff` then gathers the views that chip integration takes in
-`build/handoff` from those layouts and runs, checks each by reading it back,
-and lists them in `build/handoff/manifest.rst` (doc/integration.rst). `make ir-maps` draws the top's IR-drop maps from the last
-sign-off run, `make top-cell-kinds` counts the top's added cells by kind,
-`make model` runs the Murphi models, and `make bench` the testbench alone.
-Build products go to `build/`. The top's whole sign-off needs about 20 GB of
-memory and about three hours; run nothing else heavy beside it.
+`make signoff` rebuilds from a clean checkout the partition, the 1.0 top and
+ECO 1 on it (`make eco1-final`: the patched copy, its synthesis, the edit
+with global routes and repair, detailed route, fill and GDS), runs the whole
+sign-off command on the partition and then on the ECO'd top, and then the
+project's own checks on the ECO'd layout (`make eco1-own-checks`).
+`PART_SIGNOFF_FLAGS=--release` and `ECO1_SIGNOFF_FLAGS=--release` make those
+runs release runs, and `ECO1_SIGNOFF_FLAGS=--record` writes the ECO'd top's
+figures to runs/signoff.csv. The 1.0 top stays buildable and its sign-off
+runnable: `make top-final`, `make top-signoff` and `make own-checks`. `make
+handoff` gathers the views that chip integration takes in `build/handoff`
+from the ECO'd layout and the runs (`HANDOFF_RELEASE=1.0` for 1.0's), checks
+each by reading it back, and lists them in `build/handoff/manifest.rst`
+(doc/integration.rst). `make ir-maps` draws the top's IR-drop maps from the
+last sign-off run, `make top-cell-kinds` counts the top's added cells by
+kind, `make model` runs the Murphi models, `make bench` the 1.0 testbench and
+`make eco1-bench` the patched one. Build products go to `build/`. The top's
+whole sign-off needs about 20 GB of memory and two to three hours; run
+nothing else heavy beside it.
 
 The project needs the installed `signoff` command (only its SIGNOFF PASS
 counts as signed off), the ASAP7 platform of OpenROAD-flow-scripts under
@@ -152,6 +197,7 @@ tools/README.rst, which also says which tool runs each step.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; `xru_pkg.sv` holds the sizes |
 | tb/ | testbench, reference model, simulation models of the ICG cell and the SRAM |
+| eco/ | ECO 1's patches to the RTL and to the testbench |
 | murphi/ | replay protocol models |
 | constraints/ | SDC by level and mode |
 | flow/ | one layout script per stage, shared scripts of both levels, make rules per level, hand-off scripts |
@@ -160,5 +206,5 @@ tools/README.rst, which also says which tool runs each step.
 | designs/ | sources and bench per level for sign-off |
 | doc/ | specification, plan, design review, integration notes, test plan, own checks |
 | checks/ | the project's own checks of targets that sign-off does not measure |
-| tests/cases/ | inputs on which the project's own checks were seen to fail |
+| tests/cases/ | inputs on which the project's own checks were seen to fail, and the faults of ECO 1's register |
 | runs/ | run table, run records, sign-off excerpts and pictures |
