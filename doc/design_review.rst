@@ -298,7 +298,7 @@ the sweep removes nothing that bits 31:16 share, and the scan splice joins two
        flow, and no pin is over the slew limit.
      - routed timing and electrical reports of ``make eco1-final``; sign-off's
        slack and electrical checks of the ECO'd top
-     - open
+     - closed
    * - 20. The plan timed one path, on global routes only, and quoted figures
        of an older layout (the read path now has +252 ps at SS). Joined at the
        leaves' own nets, the new cones bypass the hold buffers that 1.0 needed
@@ -310,7 +310,7 @@ the sweep removes nothing that bits 31:16 share, and the scan splice joins two
        the 1.0 margins, hold repair keeps the setup margin, and the routed top
        is extracted and timed at SS and FF. Sign-off then times every mode.
      - ``build/xru_top_eco1/edit`` reports, routed timing, sign-off's slack check
-     - open
+     - closed
    * - 21. Placed at the mean of their pins, the new flops land 66 to 78 um
        from ``clknet_leaf_56_core_clk``, whose 23 sinks lie within 8.6 um of
        its buffer, and the scan enable net of ``u_regs.irq_status[0]`` gains
@@ -321,7 +321,7 @@ the sweep removes nothing that bits 31:16 share, and the scan splice joins two
        beside it (x 179.8 to 187.2 um, y 146.6 to 151.2 um).
      - sign-off's clocks check (clock pin slew, port registers), ``make
        check-skew`` on the ECO'd layout
-     - open
+     - closed
    * - 22. The project's own checks read the 1.0 top's views, so a dropped or
        reversed hop of the scan splice would pass the whole ECO sign-off
        (equivalence holds ``scan_en`` at 0).
@@ -329,7 +329,7 @@ the sweep removes nothing that bits 31:16 share, and the scan splice joins two
      - ``make eco1-own-checks`` runs every own check on the ECO'd views and the
        patched RTL, and ``make signoff`` runs it.
      - ``make eco1-own-checks`` (scan shift through every chain)
-     - open
+     - closed
    * - 23. The first places span x 28 to 191 um, a window of about 337,000
        fill cells, and goals taken from the ECO's own record are circular.
      - minor
@@ -337,7 +337,7 @@ the sweep removes nothing that bits 31:16 share, and the scan splice joins two
        bound the change by the record's figures, and any later edit that
        grows it fails them.
      - sign-off's frozen and goals checks
-     - open
+     - closed
    * - 24. As first written, a new flop read by another cone was not a leaf
        that the database holds, which stops the stage.
      - minor

@@ -104,13 +104,46 @@ layout is otherwise the same, and a ``--only parasitics`` run on it passed
 cells_removed=445 cells_resized=0 cells_moved=0 nets_rerouted=4795``).
 
 The clone was then brought to ``95196ab`` and the same command run again;
-make redid the ECO's stages alone. After 116 minutes it had passed 23
-checks (lock, size, structure, design, bench, coverage, equiv, rtl, gatesim,
-crossings, mutants, frozen, drc, placement, lvs, grid, power, parasitics,
-electrical, slack, corners, macros and ir), with antenna not applicable (the
-kit has no antenna rules), and clocks, sdc, constrained, exceptions, routing,
-goals, levels, faults and record still running. IR drop read VDD 1.71% and
-VSS 1.78% at the virus load, as for 1.0.
+make redid the ECO's stages alone. It gave SIGNOFF PASS in 174 minutes (31
+checks passed; antenna not applicable, since the kit has no antenna rules;
+rebuilt and record not applicable, the record being written by this run),
+and ``make eco1-own-checks`` then passed (runs/excerpts/eco1_signoff.txt).
+``[frozen]`` passed 7 of 7 items, with 445 removed cells and 16 new clock
+sinks matched by its exceptions, and every goal held (1,863 cells added,
+445 removed, 0 moved, 0 resized, 4,795 nets rerouted). The six faults of the
+new register were caught. The draw of control mutants left one survivor in
+the partition's control logic (19 of 20), which the README lists.
+
+Before and after, from the whole runs (1.0: ``a42059b``, the layout of
+release 1.0; ECO 1: ``95196ab``). Setup and hold are the worst of the func
+and bist modes, which read the same; shift setup is over 4.4 ns in both.
+
+=====================================  ============  ============
+Figure                                 1.0           ECO 1
+=====================================  ============  ============
+cells placed (top)                     68,009        69,427
+cells synthesized (top)                17,807        17,964
+registers                              5,043         5,059
+setup, SS                              +26.1 ps      +16.8 ps
+setup, TT                              +205.0 ps     +205.5 ps
+setup, FF                              +247.7 ps     +248.3 ps
+hold, SS                               +43.4 ps      +44.2 ps
+hold, TT                               +27.2 ps      +27.2 ps
+hold, FF                               +8.5 ps       +9.2 ps
+IR drop at the virus load, VDD         1.71%         1.71%
+IR drop at the virus load, VSS         1.78%         1.78%
+unit at 1.25 times the load, VDD/VSS   2.40/2.45%    2.40/2.45%
+power of the unit                      370.7 mW      370.9 mW
+clock pin slew at TT                   38.1 ps       38.1 ps
+port registers from the mean, worst    24.3 ps       24.7 ps
+flat timing, setup SS / hold FF        +26.0/+6.5    +16.7/+6.5
+scan flops on the unit's chains        50,811        50,827
+=====================================  ============  ============
+
+The setup at SS lost 9.3 ps on 1.0's own worst path
+(``u_core_reset.rst_n_stage[1]`` to ``u_regs.lane_en[7]``), which the
+buffers on the 1.0 nets did not fully keep: the reset net's driver sees one
+buffer pin more, and nets that the sweep left with a load fewer were rerouted.
 
 The change
 ----------

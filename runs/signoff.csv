@@ -36,3 +36,22 @@ xru_top,setup_slack_ns,0.026053
 xru_top,synth_cells,17807
 xru_top,timed_endpoints,75211
 xru_top,wire_length_um,2.50786e+06
+xru_top_eco1,bench_cycles,1516
+xru_top_eco1,bench_rx_latency_cycles,6
+xru_top_eco1,bench_rx_words_per_lane_cycle,1
+xru_top_eco1,bench_tx_words_per_lane_cycle,1
+xru_top_eco1,bench_window_end_ns,901.565
+xru_top_eco1,bench_window_start_ns,668.644
+xru_top_eco1,cell_area_um2,10142.2
+xru_top_eco1,core_area_um2,160398
+xru_top_eco1,die_area_um2,162500
+xru_top_eco1,excepted_endpoints,114
+xru_top_eco1,exceptions,17
+xru_top_eco1,hold_slack_ns,0.009246
+xru_top_eco1,max_delays_ns,10.943
+xru_top_eco1,period_ns,0.943
+xru_top_eco1,power_mw,370.913
+xru_top_eco1,setup_slack_ns,0.0168
+xru_top_eco1,synth_cells,17964
+xru_top_eco1,timed_endpoints,75307
+xru_top_eco1,wire_length_um,2.53239e+06

@@ -30,57 +30,59 @@ runs/release_1_0.rst). Its layout is that of commit `a42059b`, which was
 signed off first: the rebuild's DEF, netlists and timing views equal that
 build's byte for byte.
 
-**Release 1.1 (ECO 1) is not signed off yet.** It adds one register,
-`DERR_LANES` at offset 0x028, as a scripted ECO on the routed 1.0 top
-(doc/eco1.rst, runs/eco1.rst): the RTL and testbench of 1.0 stay frozen, the
-change is a patch in `eco/`, and every placed cell, pin and clock-tree cell
-of 1.0 stays where it is. From a clean clone of `1f9bd2c`, `make signoff`
-rebuilt the partition and the 1.0 top (whose DEF, netlist and databases
-equal release 1.0's byte for byte) and made the ECO, and the partition's
-`--release` run gave SIGNOFF PASS (28 checks, every figure equal to 1.0's).
-The ECO'd top's first whole run failed on the parasitics of the new flops'
-nets, a naming fault of the edit that `95196ab` fixed. The second whole run,
-from the same clone brought to `95196ab` (make then redid the ECO's stages
-alone), has passed 23 checks so far, among them equivalence with
-the resynthesized patched RTL and with the patched RTL, the bench and gate
-simulation, mutants, `[frozen]`, DRC, LVS, parasitics, slack in every mode
-and corner, electrical, power and IR drop (VDD 1.71%, VSS 1.78%, as in 1.0);
-clocks, the constraint checks (sdc, constrained, exceptions), routing,
-goals, levels, faults and the record are still running.
-The 1.1 release run (`signoff run --release`, which needs the recorded
-figures from a run of their own) and the 1.1 hand-off are still to be made.
+**ECO 1 (release 1.1) is signed off by a whole run; its release run is
+still to be made, so release 1.0 stays the signed-off release.** ECO 1 adds
+one register, `DERR_LANES` at offset 0x028, as a scripted ECO on the routed
+1.0 top (doc/eco1.rst, runs/eco1.rst): the RTL and testbench of 1.0 stay
+frozen, the change is a patch in `eco/`, and every placed cell, pin and
+clock-tree cell of 1.0 stays where it is. From a clean clone of `1f9bd2c`,
+`make signoff` rebuilt the partition and the 1.0 top (whose DEF, netlist and
+databases equal release 1.0's byte for byte) and made the ECO, and the
+partition's `--release` run gave SIGNOFF PASS (28 checks, every figure equal
+to 1.0's). The ECO'd top's first whole run failed on the parasitics of the
+new flops' nets, a naming fault of the edit that `95196ab` fixed. The same
+clone, brought to `95196ab` (make then redid the ECO's stages alone), gave
+SIGNOFF PASS for the ECO'd top in a whole run with `--record` (31 checks,
+`[frozen]` and goals among them, in 174 minutes), and the project's own
+checks passed on its layout. The release run (`signoff run --release`, which
+compares with the recorded figures and so needs a run of its own) and the
+1.1 hand-off are still to be made.
 
 ## Targets and results
 
-Every figure below is of the layout of commit `a42059b`, from the whole runs
-of its `make signoff` in a clean clone, unless its row names another run;
-the release runs of commit `1848930`, on the same layout, gave every figure
-again unchanged (runs/release_1_0.rst, runs/excerpts/).
+The 1.0 column is of the layout of commit `a42059b`, from the whole runs of
+its `make signoff` in a clean clone, unless its row names another run; the
+release runs of commit `1848930`, on the same layout, gave every figure again
+unchanged (runs/release_1_0.rst, runs/excerpts/). The ECO 1 column is of the
+ECO'd top of commit `95196ab` (whole run with `--record`, and `make
+eco1-own-checks`; runs/eco1.rst, runs/excerpts/eco1_signoff.txt), with the
+partition's `--release` run of `1f9bd2c`; these replace the 1.0 figures of
+the same row. "Same" means the figure did not change.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition whole run, SIGNOFF PASS |
-| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +26.1 ps at SS, +205.0 at TT, +247.7 at FF; hold +43.4 at SS, +27.2 at TT, +8.5 at FF; the same in func and bist, and shift setup over 4.4 ns (54 items) | top whole run, SIGNOFF PASS |
-| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 250.2 ps at SS on a register-file scan-enable pin | top whole run |
-| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 38.1 ps at worst of 5,045 pins; port registers within 22.6 ps of the mean (47.2 allowed) | top whole run |
-| Flat timing across the hierarchy | no negative slack | setup +26.0 ps at SS, hold +6.5 ps at FF | `make check-flat-timing` |
-| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 18.5 ps at SS, 3.8 ps at FF | `make check-skew` |
-| Port budgets | xchg 424/472 ps, tile 377 ps, AXI 755 ps, TCK 20 ns | in the constraints of every mode; sign-off's sdc and constrained checks pass at both levels | whole runs |
-| Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | testbench `+test=workload` (whole runs) |
-| Receive latency, pin to tile register | at most 6 cycles | 6 | testbench `+test=workload` |
-| Partition utilization | 54% | 55.5% routed | `make check-utilization` |
-| Channels between partitions | at most 10 um | 8.01 um | `make check-utilization` |
-| SLVT share | at most 28% of cells | 0% at both levels | `make check-slvt` |
-| Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19%; 15.7 mW | partition whole run |
-| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.71%, VSS 1.78% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png); 370.7 mW for the unit | top whole run |
-| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.40%, VSS 2.45% | `make check-ir-hierarchy` on both whole runs |
-| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | top whole run |
-| Scan | every flop on a chain | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
-| DRC | no marker beyond a stock block's | 0 judged markers at both levels; LVS clean (0 shorts, 0 of 75,387 nets open at the top) | whole runs; seeds 2 and 3 pass as well, 325 of 1,625 windows a draw (runs/release_1_0.rst) |
-| Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition whole run |
-| Cells, top | 16,000 (estimate) | 17,807 synthesized, 68,009 routed | top whole run |
-| Cells, unit | 192,000 (estimate) | 202,041 routed | both whole runs |
-| Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% lines and branches | whole runs |
+| Target | Limit | 1.0 | ECO 1 | Run |
+|---|---|---|---|---|
+| Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | same | partition whole run, SIGNOFF PASS |
+| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +26.1 ps at SS, +205.0 at TT, +247.7 at FF; hold +43.4 at SS, +27.2 at TT, +8.5 at FF; the same in func and bist, and shift setup over 4.4 ns (54 items) | setup +16.8 ps at SS, +205.5 at TT, +248.3 at FF; hold +44.2 at SS, +27.2 at TT, +9.2 at FF; the same in func and bist, shift setup over 4.4 ns (54 items) | top whole run, SIGNOFF PASS |
+| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 250.2 ps at SS on a register-file scan-enable pin | 0 pins over (19 of 19 items) | top whole run |
+| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 38.1 ps at worst of 5,045 pins; port registers within 22.6 ps of the mean (47.2 allowed) | 38.1 ps at worst of 5,061 pins; port registers within 24.7 ps of the mean at worst over the corners (24.3 ps in 1.0, counted the same way) | top whole run |
+| Flat timing across the hierarchy | no negative slack | setup +26.0 ps at SS, hold +6.5 ps at FF | setup +16.7 ps at SS, hold +6.5 ps at FF | `make check-flat-timing` |
+| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 18.5 ps at SS, 3.8 ps at FF | 18.6 ps at SS, 3.7 ps at FF | `make check-skew` |
+| Port budgets | xchg 424/472 ps, tile 377 ps, AXI 755 ps, TCK 20 ns | in the constraints of every mode; sign-off's sdc and constrained checks pass at both levels | same | whole runs |
+| Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | same | testbench `+test=workload` (whole runs) |
+| Receive latency, pin to tile register | at most 6 cycles | 6 | same | testbench `+test=workload` |
+| Partition utilization | 54% | 55.5% routed | same | `make check-utilization` |
+| Channels between partitions | at most 10 um | 8.01 um | same | `make check-utilization` |
+| SLVT share | at most 28% of cells | 0% at both levels | same | `make check-slvt` |
+| Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19%; 15.7 mW | same | partition whole run |
+| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.71%, VSS 1.78% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png); 370.7 mW for the unit | VDD 1.71%, VSS 1.78%; 370.9 mW | top whole run |
+| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.40%, VSS 2.45% | same | `make check-ir-hierarchy` on both whole runs |
+| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | same | top whole run |
+| Scan | every flop on a chain | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | 50,827 flops | `make check-scan-shift` |
+| DRC | no marker beyond a stock block's | 0 judged markers at both levels; LVS clean (0 shorts, 0 of 75,387 nets open at the top) | 0 judged markers; LVS clean (0 shorts, 0 of 76,805 nets open) | whole runs; for 1.0 seeds 2 and 3 pass as well, 325 of 1,625 windows a draw (runs/release_1_0.rst) |
+| Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | same | partition whole run |
+| Cells, top | 16,000 (estimate) | 17,807 synthesized, 68,009 routed | 17,964 synthesized, 69,427 routed (1,863 added, 445 removed) | top whole run |
+| Cells, unit | 192,000 (estimate) | 202,041 routed | 203,459 routed | both whole runs |
+| Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% lines and branches | top: 100% and 95% (one survivor, see Closed and open), 100% lines and branches; six faults of the new register caught | whole runs |
 
 The requirements count each SRAM at 4 mW, an estimate, taking its abstract
 model to have no power. Its Liberty does carry pin power and leakage, about
@@ -115,8 +117,10 @@ specification of `DERR_LANES`, the RTL and bench patches (the bench caught
 21 changes of the new register, six of which stand as sign-off faults that CI
 plants), the review of the ECO plan by a reviewer who had no part in it, the
 scripted ECO on the routed 1.0 top with its own sign-off configuration
-(`[frozen]`, goals, faults), and the rebuild of the 1.0 top from its frozen
-scripts, byte for byte. The flow extracts its
+(`[frozen]`, goals, faults), the rebuild of the 1.0 top from its frozen
+scripts, byte for byte, the ECO'd top's whole sign-off run (SIGNOFF PASS,
+with its figures recorded) and the project's own checks on its layout, and
+every row of the ECO 1 review. The flow extracts its
 parasitics with the same open extractor as sign-off; on the final layout its
 routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
 (runs/top_closure.rst). The last electrical miss, 43 scan-enable pins at
@@ -124,11 +128,16 @@ routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
 
 Open:
 
-- Release 1.1: the ECO'd top's sign-off (see the status above), its
-  `--release` run from a clean clone once its figures are recorded, and its
-  hand-off. Until then release 1.0 is the signed-off release. The rows of
-  doc/design_review.rst from the ECO 1 review that the sign-off run covers
-  stay open until it passes.
+- Release 1.1: its `--release` runs from a clean clone of a commit that holds
+  the ECO'd top's recorded figures (runs/signoff.csv, written by the whole
+  run of `95196ab`), and its hand-off from the ECO'd layout (`make handoff`,
+  whose 1.1 targets have not run yet). Until then release 1.0 is the
+  signed-off release.
+- One surviving mutant in the ECO'd top's draw: `'phase_counting &&
+  phase_low_last'` stuck at 1 in `u_part2.u_control.phase_high_less`
+  (`xru_part_control.sv`, line 115), which no run of the bench catches. The
+  draw of 1.0 did not take it. It is a weakness of the bench that a better
+  test must answer, within the bars (19 of 20 control mutants, 70% needed).
 - One listed miss of the hand-off: read with the timing views of the
   partitions and SRAMs, OpenSTA (3.1.0, and OpenROAD's timer alike) keeps
   156,503 of the unit activity file's 196,181 entries, because its activity
@@ -149,7 +158,7 @@ Open:
   partition's hold at FF is +2.2 ps.
 
 signoff/pending is empty: no check is known to fail on the signed-off 1.0
-layout, and none is listed for the ECO'd top.
+layout or on the ECO'd top.
 
 ## Rebuilding
 
