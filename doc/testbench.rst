@@ -473,6 +473,22 @@ them stand as faults of ``signoff/xru_top_eco1.toml``, which sign-off plants
 in the ECO's RTL patch, because its draw of mutants over the whole top may
 take none of the new bits.
 
+The ``codec`` run also aims one uncorrectable capture at each partition
+where ``DERR_OFFSET``'s upper bits come from the count less one: on lanes 0,
+3, 4, 7, 8, 11, 12 and 15 in turn, each capture cleared before the next, a
+word taken with hold 0 at an offset of 28, 29, 30 and 31 modulo 32 in turn.
+Such a word leaves the receive stage in the first cycles of the next block of
+32, where the low five bits of the offset borrow. The run checks that the
+model captured that lane at that offset, then compares ``DERR_INFO`` and
+``DERR_OFFSET`` with the model. It answers the survivor that the whole
+sign-off run of ``95196ab`` left in its draw of control mutants,
+``'phase_counting && phase_low_last'`` stuck at 1 in
+``u_part2.u_control.phase_high_less`` (``xru_part_control.sv``, line 115),
+which moves those offsets by 32 and which no capture of the frozen bench met.
+Sign-off's mutants check on the patched sources with this bench (``--only
+mutants``, 380 s) then caught it in ``codec``, and all 30 and 20 drawn
+mutants.
+
 The bench's event timing is now checked against a figure for
 ``UNCORR_COUNT`` and ``DERR_LANES``. The other counters and capture
 registers keep the 1.0 check of the ``crossing`` run.

@@ -123,7 +123,47 @@
  
      // later errors leave the capture alone until it is cleared
      for (int step = 0; step < 100; step++) begin
-@@ -1271,6 +1310,8 @@
+@@ -1228,6 +1267,39 @@
+     check_register(REG_DERR_INFO);
+     check_register(REG_DERR_OFFSET);
+ 
++    // DERR_OFFSET where the take offset's low five bits borrow from the
++    // upper bits: an uncorrectable word taken at offsets 28 to 31 modulo 32
++    // (hold 0) leaves the receive stage in the first cycles of the next
++    // 32-cycle block, where the offset's upper bits come from the count less
++    // one. One capture on each partition, each offset of the four in turn.
++    for (int part = 0; 2 * part < lane_count; part++) begin
++      int lane;
++      int target;
++      lane = 2 * part + part % 2;
++      target = 28 + part % 4;
++      write_register(REG_DERR_INFO, 32'h0);
++      tick(4);
++      check_register(REG_DERR_INFO);
++      idle_tiles();
++      // stimulus set now acts in the next core cycle: the word goes on the
++      // bus one cycle ahead of its take
++      while ((cycle + 2 - model.phase_start) % 32 != target) tick();
++      fresh_buses();
++      stim_flip[72 * lane + (3 + part) % 72] = 1'b1;
++      stim_flip[72 * lane + (40 + part) % 72] = 1'b1;
++      tick();
++      idle_tiles();
++      take(lane, lane, 0);
++      tick();
++      idle_tiles();
++      tick(12);
++      expect_value(32'(model.derr_lane), 32'(lane), "model DERR lane of the borrow capture");
++      expect_value(32'(model.derr_offset % 32), 32'(target), "model DERR offset modulo 32 of the borrow capture");
++      expect_bit(model.derr_offset_known, 1'b1, "model DERR offset known for the borrow capture");
++      check_register(REG_DERR_INFO);
++      check_register(REG_DERR_OFFSET);
++    end
++
+     // random patterns of up to four flips
+     for (int step = 0; step < 60; step++) begin
+       idle_tiles();
+@@ -1271,6 +1343,8 @@
      expect_value(data, 32'h0000FFFF, "LANE_EN after reset");
      read_register(REG_IRQ_ENABLE, data);
      expect_value(data, 32'h00000001, "IRQ_ENABLE after reset");
@@ -132,7 +172,7 @@
      check_all_registers();
  
      // core reset in mid-phase, then an abort
-@@ -1303,7 +1344,7 @@
+@@ -1303,7 +1377,7 @@
        logic [11:0] offset;
        case (i)
          0: offset = 12'h01C;
@@ -141,7 +181,7 @@
          2: offset = 12'h03C;
          3: offset = 12'h100;
          4: offset = 12'h104;
-@@ -1427,6 +1468,63 @@
+@@ -1427,6 +1501,63 @@
      write_register(REG_IRQ_STATUS, 32'h1F);
      check_irq();
  
@@ -205,7 +245,7 @@
      // a read and a write of one register accepted at one edge
      write_register(REG_LANE_EN, 32'h0000FFFF);
      fork
-@@ -1553,6 +1651,42 @@
+@@ -1553,6 +1684,42 @@
      end
    endtask
  
@@ -248,7 +288,7 @@
    // events against clears in the timed 2:1 crossing
    task automatic test_crossing();
      int delay;
-@@ -1567,12 +1701,21 @@
+@@ -1567,12 +1734,21 @@
      event_delay(REG_DERR_INFO, 32'h0, 32'h80000000, 9, 2, delay);
      clear_race(REG_DERR_INFO, 32'h0, 32'h80000000, 9, 2, delay);
  
@@ -270,7 +310,7 @@
      tick(8);
  
      // uncorrectable words on two lanes in one cycle, on both axi_clk phases
-@@ -1587,7 +1730,9 @@
+@@ -1587,7 +1763,9 @@
        check_register(REG_DERR_INFO);
        check_register(REG_DERR_OFFSET);
        expect_value(32'(model.derr_lane), 6, "model DERR lane");
@@ -280,7 +320,7 @@
        tick(4);
      end
      stim_end = 1'b1;
-@@ -1634,6 +1779,9 @@
+@@ -1634,6 +1812,9 @@
    task automatic test_reset_core();
      logic request;
      logic ok;
@@ -290,7 +330,7 @@
      int reset_cycle;
      reset_all();
      stim_loop = 1'b1;
-@@ -1658,6 +1806,39 @@
+@@ -1658,6 +1839,39 @@
      stim_abort = 1'b1;
      tick(4);
  
@@ -330,7 +370,7 @@
      // reset between phases, with an AXI read waiting at its end
      reset_rise = -1;
      first_accept_after_rise = -1;
-@@ -1896,12 +2077,21 @@
+@@ -1896,12 +2110,21 @@
      stim_abort = 1'b1;
      tick(2);
  

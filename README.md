@@ -133,11 +133,13 @@ Open:
   run of `95196ab`), and its hand-off from the ECO'd layout (`make handoff`,
   whose 1.1 targets have not run yet). Until then release 1.0 is the
   signed-off release.
-- One surviving mutant in the ECO'd top's draw: `'phase_counting &&
-  phase_low_last'` stuck at 1 in `u_part2.u_control.phase_high_less`
-  (`xru_part_control.sv`, line 115), which no run of the bench catches. The
-  draw of 1.0 did not take it. It is a weakness of the bench that a better
-  test must answer, within the bars (19 of 20 control mutants, 70% needed).
+- The ECO'd top's whole run of `95196ab` left one surviving control mutant
+  (`'phase_counting && phase_low_last'` stuck at 1 in
+  `u_part2.u_control.phase_high_less`, 19 of 20 caught). The `codec` run
+  now aims an uncorrectable capture at each partition where that enable
+  matters (doc/testbench.rst, Release 1.1), and sign-off's `--only mutants`
+  run on the patched sources caught it and every other drawn mutant (30 of
+  30, 20 of 20); the release run gives the figure of record.
 - One listed miss of the hand-off: read with the timing views of the
   partitions and SRAMs, OpenSTA (3.1.0, and OpenROAD's timer alike) keeps
   156,503 of the unit activity file's 196,181 entries, because its activity
