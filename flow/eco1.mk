@@ -51,7 +51,10 @@ eco1-bench: $(ECO1_SRC)/applied
 ECO1_CHANGED := 'u_axi\.axi_rdata\[([0-9]|1[0-5])\]\$$_DFF_P_'
 ECO1_LEFS = $(KIT_LEFS) $(SRAM_LEF) $(PART_LEF)
 
-$(ECO1)/cones/cones.tcl: $(ECO1)/synth/netlist.v $(T)/synth/netlist.v flow/eco_cones.py
+$(ECO1)/cones/inputs.sha: $(ECO1)/synth/netlist.v $(T)/synth/netlist.v FORCE
+	$(call stamp,$@,$(ECO1)/synth/netlist.v $(T)/synth/netlist.v $(ECO1_LEFS) flow/eco_cones.py flow/eco1.mk)
+
+$(ECO1)/cones/cones.tcl: $(ECO1)/cones/inputs.sha
 	@mkdir -p $(@D)
 	python3 flow/eco_cones.py --netlist $(ECO1)/synth/netlist.v --frozen $(T)/synth/netlist.v --lef $(ECO1_LEFS) \
 	  --changed $(ECO1_CHANGED) --prefix eco1_ --out $@
@@ -89,19 +92,30 @@ $(ECO1)/final/report/layout.txt: $(ECO1)/final/inputs.sha
 
 $(ECO1)/final/$(TOP).odb $(ECO1)/final/$(TOP).def $(ECO1)/final/$(TOP).v: $(ECO1)/final/report/layout.txt
 
-$(ECO1)/final/$(TOP).spef: $(ECO1)/final/report/layout.txt flow/extract.tcl
+$(ECO1)/final/spef.sha: $(ECO1)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(ECO1)/final/$(TOP).def $(TOP_EXTRACT_LEFS) flow/extract.tcl)
+
+$(ECO1)/final/$(TOP).spef: $(ECO1)/final/spef.sha
 	$(call extract,$(ECO1)/final/$(TOP).def,$(TOP_EXTRACT_LEFS),$@,$(ECO1)/final/extract.log)
 
 # routed timing at SS and FF, each corner in a session of its own, with the
 # 1.0 top's scripts pointed at the ECO's build
-$(ECO1)/final/report/timing_%.txt: $(ECO1)/final/report/layout.txt $(ECO1)/final/$(TOP).spef $(ECO1)/synth/netlist.v $(TOP_PART_LIBS) flow/top_timing.tcl flow/corner_timing.tcl
+# kept, so that a corner is timed again only when its inputs change
+.PRECIOUS: $(ECO1)/final/report/timing_%.sha
+$(ECO1)/final/report/timing_%.sha: $(ECO1)/final/$(TOP).spef FORCE
+	$(call stamp,$@,$(ECO1)/final/$(TOP).odb $(ECO1)/final/$(TOP).spef $(ECO1)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl flow/corner_timing.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+
+$(ECO1)/final/report/timing_%.txt: $(ECO1)/final/report/timing_%.sha
 	$(call layout,flow/top_timing.tcl,$(ECO1)/final/timing_$*.log,TOP_BUILD=$(ECO1) TIMING_CORNER=$*)
 
 $(ECO1)/final/report/figures.txt: $(ECO1)/final/report/layout.txt $(foreach corner,SS FF,$(ECO1)/final/report/timing_$(corner).txt)
 	cat $^ | tee $@
 
 # GDS, as for 1.0
-$(ECO1)/final/$(TOP).gds: $(ECO1)/final/report/layout.txt $(TOP_PART_GDS) flow/gds.py
+$(ECO1)/final/gds.sha: $(ECO1)/final/report/layout.txt $(TOP_PART_GDS) FORCE
+	$(call stamp,$@,$(ECO1)/final/$(TOP).def $(SRAM_LEF) $(PART_LEF) $(TOP_PART_GDS) flow/gds.py)
+
+$(ECO1)/final/$(TOP).gds: $(ECO1)/final/gds.sha
 	GDS_DEF=$(ECO1)/final/$(TOP).def GDS_OUT=$@ GDS_TOP=$(TOP) GDS_MACRO_LEFS="$(SRAM_LEF) $(PART_LEF)" GDS_BLOCKS=$(TOP_PART_GDS) \
 	    GDS_BLACK_BOXES=$(SRAM) klayout -zz -r flow/gds.py > $(ECO1)/final/gds.log 2>&1 || { tail -5 $(ECO1)/final/gds.log; exit 1; }
 	@tail -1 $(ECO1)/final/gds.log
@@ -143,13 +157,19 @@ $(ECO1)/abstract/$(TOP)_%.lib: $(ECO1)/abstract/inputs.sha
 $(ECO1)/abstract/$(TOP).lef: $(ECO1)/abstract/$(TOP)_SS.lib
 
 # the routing layers that the ECO changed, against the routed 1.0 top
-$(ECO1)/final/report/layers.txt: $(ECO1)/final/report/layout.txt $(T)/final/report/layout.txt flow/eco_layers.py
+$(ECO1)/final/report/layers.sha: $(ECO1)/final/report/layout.txt $(T)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(T)/final/$(TOP).def $(ECO1)/final/$(TOP).def flow/eco_layers.py)
+
+$(ECO1)/final/report/layers.txt: $(ECO1)/final/report/layers.sha
 	python3 flow/eco_layers.py $(T)/final/$(TOP).def $(ECO1)/final/$(TOP).def > $@
 	@cat $@
 
 # picture of the ECO's side of the spine: 1.0 cells, new cells and flops,
 # and the places of the swept gates
 ECO1_PICTURE_AREA := 20 95 235 205
-$(ECO1)/$(TOP)_eco1.png: $(ECO1)/final/report/layout.txt checks/eco_picture.py checks/ir_map.py
+$(ECO1)/picture.sha: $(ECO1)/final/report/layout.txt $(T)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(T)/final/$(TOP).def $(ECO1)/final/$(TOP).def $(KIT_LEFS) checks/eco_picture.py checks/ir_map.py flow/eco1.mk)
+
+$(ECO1)/$(TOP)_eco1.png: $(ECO1)/picture.sha
 	python3 checks/eco_picture.py --before $(T)/final/$(TOP).def --after $(ECO1)/final/$(TOP).def \
 	  --lef $(KIT_LEFS) --area $(ECO1_PICTURE_AREA) --flops 'u_regs.derr_lanes*' --out $@

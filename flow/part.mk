@@ -129,23 +129,37 @@ $(P)/final/report/layout.txt: $(P)/final/inputs.sha
 $(P)/final/$(PART).odb $(P)/final/$(PART).def: $(P)/final/report/layout.txt
 
 # parasitics of the routes
-$(P)/final/$(PART).spef: $(P)/final/report/layout.txt flow/extract.tcl
+$(P)/final/spef.sha: $(P)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(P)/final/$(PART).def $(KIT_LEFS) flow/extract.tcl)
+
+$(P)/final/$(PART).spef: $(P)/final/spef.sha
 	$(call extract,$(P)/final/$(PART).def,$(KIT_LEFS),$@,$(P)/final/extract.log)
 
 # routed timing, each corner in a session of its own
-$(P)/final/report/timing_%.txt: $(P)/final/report/layout.txt $(P)/final/$(PART).spef $(P)/synth/synth.sdc flow/part_timing.tcl flow/corner_timing.tcl
+# kept, so that a corner is timed again only when its inputs change
+.PRECIOUS: $(P)/final/report/timing_%.sha
+$(P)/final/report/timing_%.sha: $(P)/final/$(PART).spef FORCE
+	$(call stamp,$@,$(P)/final/$(PART).odb $(P)/final/$(PART).spef $(P)/synth/synth.sdc flow/part_timing.tcl flow/corner_timing.tcl $(PART_SETTINGS),$(LAYOUT_VERSION))
+
+$(P)/final/report/timing_%.txt: $(P)/final/report/timing_%.sha
 	$(call layout,flow/part_timing.tcl,$(P)/final/timing_$*.log,TIMING_CORNER=$*)
 
 $(P)/final/report/figures.txt: $(P)/final/report/layout.txt $(foreach corner,$(PART_CORNERS),$(P)/final/report/timing_$(corner).txt)
 	cat $^ | tee $@
 
 # GDS: the routed DEF with the kit's cell layouts
-$(P)/final/$(PART).gds: $(P)/final/report/layout.txt flow/gds.py
+$(P)/final/gds.sha: $(P)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(P)/final/$(PART).def flow/gds.py)
+
+$(P)/final/$(PART).gds: $(P)/final/gds.sha
 	GDS_DEF=$(P)/final/$(PART).def GDS_OUT=$@ GDS_TOP=$(PART) klayout -zz -r flow/gds.py > $(P)/final/gds.log 2>&1 || { tail -5 $(P)/final/gds.log; exit 1; }
 	@tail -1 $(P)/final/gds.log
 
 # layout picture
-$(P)/picture/$(PART).png: $(P)/final/report/layout.txt flow/part_picture.tcl
+$(P)/picture/inputs.sha: $(P)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(P)/final/$(PART).odb flow/part_picture.tcl)
+
+$(P)/picture/$(PART).png: $(P)/picture/inputs.sha
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/part_picture.tcl > $(P)/picture/picture.log 2>&1 || { tail -20 $(P)/picture/picture.log; exit 1; }
 

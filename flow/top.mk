@@ -113,7 +113,10 @@ $(T)/place/report/figures.txt: $(T)/place/report/inputs.sha
 	@cat $@
 
 # layout picture
-$(T)/place/place.png: $(T)/place/place.def flow/top_picture.tcl
+$(T)/place/picture.sha: $(T)/place/place.def FORCE
+	$(call stamp,$@,$(T)/place/place.def flow/top_picture.tcl)
+
+$(T)/place/place.png: $(T)/place/picture.sha
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top_picture.tcl > $(T)/place/picture.log 2>&1 || { tail -20 $(T)/place/picture.log; exit 1; }
 
 # global route of the placed top, for the spine's height
@@ -170,8 +173,11 @@ $(T)/route/route.odb: $(T)/route/inputs.sha
 $(T)/route/route.def: $(T)/route/route.odb
 
 # setup repair on the extracted routes by Vt swaps
-$(T)/route/route.spef: $(T)/route/route.def flow/extract.tcl
-	$(call extract,$<,$(TOP_EXTRACT_LEFS),$@,$(T)/route/extract.log)
+$(T)/route/spef.sha: $(T)/route/route.def FORCE
+	$(call stamp,$@,$(T)/route/route.def $(TOP_EXTRACT_LEFS) flow/extract.tcl)
+
+$(T)/route/route.spef: $(T)/route/spef.sha
+	$(call extract,$(T)/route/route.def,$(TOP_EXTRACT_LEFS),$@,$(T)/route/extract.log)
 
 $(T)/eco/inputs.sha: $(T)/route/route.odb $(T)/route/route.spef FORCE
 	$(call stamp,$@,$(T)/route/route.odb $(T)/route/route.spef $(T)/synth/synth.sdc $(PART_LIB_SLOW) flow/top_eco.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
@@ -191,11 +197,19 @@ $(T)/final/$(TOP).odb $(T)/final/$(TOP).def: $(T)/final/report/layout.txt
 
 # parasitics of the routes
 TOP_EXTRACT_LEFS = $(KIT_LEFS) $(SRAM_LEF) $(PART_LEF)
-$(T)/final/$(TOP).spef: $(T)/final/report/layout.txt flow/extract.tcl
+$(T)/final/spef.sha: $(T)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(T)/final/$(TOP).def $(TOP_EXTRACT_LEFS) flow/extract.tcl)
+
+$(T)/final/$(TOP).spef: $(T)/final/spef.sha
 	$(call extract,$(T)/final/$(TOP).def,$(TOP_EXTRACT_LEFS),$@,$(T)/final/extract.log)
 
 # routed timing and clock arrivals, each corner in a session of its own
-$(T)/final/report/timing_%.txt: $(T)/final/report/layout.txt $(T)/final/$(TOP).spef $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl flow/corner_timing.tcl
+# kept, so that a corner is timed again only when its inputs change
+.PRECIOUS: $(T)/final/report/timing_%.sha
+$(T)/final/report/timing_%.sha: $(T)/final/$(TOP).spef FORCE
+	$(call stamp,$@,$(T)/final/$(TOP).odb $(T)/final/$(TOP).spef $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_timing.tcl flow/corner_timing.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+
+$(T)/final/report/timing_%.txt: $(T)/final/report/timing_%.sha
 	$(call layout,flow/top_timing.tcl,$(T)/final/timing_$*.log,TIMING_CORNER=$*)
 
 $(T)/final/report/figures.txt: $(T)/final/report/layout.txt $(foreach corner,SS FF,$(T)/final/report/timing_$(corner).txt)
@@ -203,13 +217,19 @@ $(T)/final/report/figures.txt: $(T)/final/report/layout.txt $(foreach corner,SS 
 
 # GDS: the routed DEF with the kit's cells and the partition's layout as
 # instances; the SRAM has no layout in the kit and stays a black box
-$(T)/final/$(TOP).gds: $(T)/final/report/layout.txt $(TOP_PART_GDS) flow/gds.py
+$(T)/final/gds.sha: $(T)/final/report/layout.txt $(TOP_PART_GDS) FORCE
+	$(call stamp,$@,$(T)/final/$(TOP).def $(SRAM_LEF) $(PART_LEF) $(TOP_PART_GDS) flow/gds.py)
+
+$(T)/final/$(TOP).gds: $(T)/final/gds.sha
 	GDS_DEF=$(T)/final/$(TOP).def GDS_OUT=$@ GDS_TOP=$(TOP) GDS_MACRO_LEFS="$(SRAM_LEF) $(PART_LEF)" GDS_BLOCKS=$(TOP_PART_GDS) \
 	    GDS_BLACK_BOXES=$(SRAM) klayout -zz -r flow/gds.py > $(T)/final/gds.log 2>&1 || { tail -5 $(T)/final/gds.log; exit 1; }
 	@tail -1 $(T)/final/gds.log
 
 # routed layout picture
-$(T)/$(TOP)_routed.png: $(T)/final/report/layout.txt flow/top_route_picture.tcl
+$(T)/final/picture.sha: $(T)/final/report/layout.txt FORCE
+	$(call stamp,$@,$(T)/final/$(TOP).odb flow/top_route_picture.tcl)
+
+$(T)/$(TOP)_routed.png: $(T)/final/picture.sha
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/top_route_picture.tcl > $(T)/final/picture.log 2>&1 || { tail -20 $(T)/final/picture.log; exit 1; }
 
 # Abstract: each corner in a session of its own, from an SDC without the
