@@ -112,7 +112,10 @@ and ``make eco1-own-checks`` then passed (runs/excerpts/eco1_signoff.txt).
 sinks matched by its exceptions, and every goal held (1,863 cells added,
 445 removed, 0 moved, 0 resized, 4,795 nets rerouted). The six faults of the
 new register were caught. The draw of control mutants left one survivor in
-the partition's control logic (19 of 20), which the README lists.
+the partition's control logic (19 of 20); the ``codec`` run of ``fb4b039``
+catches it (doc/testbench.rst, Release 1.1), and the release run of
+``fb4b039`` caught all 20, with every other figure equal to this run's
+(runs/release_1_1.rst).
 
 Before and after, from the whole runs (1.0: ``a42059b``, the layout of
 release 1.0; ECO 1: ``95196ab``). Setup and hold are the worst of the func

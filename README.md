@@ -19,47 +19,46 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks in the bands beside
 them, and the exchange port registers in the east fence.
 
-**Release 1.0 is commit `1848930`: signed off and handed off. It is the
-signed-off release.** From a clean clone of it, `make signoff` ran each
-level's whole sign-off run with `--release` and gave SIGNOFF PASS for the
-partition (28 checks) and for the top (30 checks), the project's own checks
-passed, in 201 minutes, and `make handoff` gathered the views that chip
-integration takes and passed its read-back checks, with one listed miss in
-how OpenSTA reads the activity file (see Closed and open;
-runs/release_1_0.rst). Its layout is that of commit `a42059b`, which was
-signed off first: the rebuild's DEF, netlists and timing views equal that
-build's byte for byte.
+**Release 1.1 is commit `fb4b039`: signed off and handed off. It is the
+signed-off release.** Release 1.1 is release 1.0 with ECO 1, which adds one
+register, `DERR_LANES` at offset 0x028, as a scripted ECO on the routed 1.0
+top (doc/eco1.rst, runs/eco1.rst): the RTL and testbench of 1.0 stay frozen,
+the change is a patch in `eco/`, and every placed cell, pin and clock-tree
+cell of 1.0 stays where it is. In a clean clone of `fb4b039`, on a copy of
+the build folder in which a clean clone of `1f9bd2c` had built the
+partition, the 1.0 top (byte for byte release 1.0's) and the ECO from
+nothing (its ECO stages made again at `95196ab`), `make signoff`
+ran each level's whole sign-off run with `--release` and gave SIGNOFF PASS
+for the partition (28 checks) and for the ECO'd top (32 checks, `[frozen]`,
+the goals and the faults of the new register among them), and the project's
+own checks passed on the ECO'd layout, in 200 minutes; two more DRC draws of
+the ECO'd top passed, and `make handoff` gathered the views of the ECO'd
+layout and passed its read-back checks, with the listed miss of 1.0 in how
+OpenSTA reads the activity file (runs/release_1_1.rst).
 
-**ECO 1 (release 1.1) is signed off by a whole run; its release run is
-still to be made, so release 1.0 stays the signed-off release.** ECO 1 adds
-one register, `DERR_LANES` at offset 0x028, as a scripted ECO on the routed
-1.0 top (doc/eco1.rst, runs/eco1.rst): the RTL and testbench of 1.0 stay
-frozen, the change is a patch in `eco/`, and every placed cell, pin and
-clock-tree cell of 1.0 stays where it is. From a clean clone of `1f9bd2c`,
-`make signoff` rebuilt the partition and the 1.0 top (whose DEF, netlist and
-databases equal release 1.0's byte for byte) and made the ECO, and the
-partition's `--release` run gave SIGNOFF PASS (28 checks, every figure equal
-to 1.0's). The ECO'd top's first whole run failed on the parasitics of the
-new flops' nets, a naming fault of the edit that `95196ab` fixed. The same
-clone, brought to `95196ab` (make then redid the ECO's stages alone), gave
-SIGNOFF PASS for the ECO'd top in a whole run with `--record` (31 checks,
-`[frozen]` and goals among them, in 174 minutes), and the project's own
-checks passed on its layout. The release run (`signoff run --release`, which
-compares with the recorded figures and so needs a run of its own) and the
-1.1 hand-off are still to be made.
+Release 1.0, commit `1848930`, was signed off and handed off the same way
+(runs/release_1_0.rst); its top stays buildable byte for byte from its
+frozen scripts, its sign-off stays runnable (`make top-signoff`) and its
+views come from `make handoff HANDOFF_RELEASE=1.0`.
 
 ## Targets and results
 
 The 1.0 column is of the layout of commit `a42059b`, from the whole runs of
 its `make signoff` in a clean clone, unless its row names another run; the
 release runs of commit `1848930`, on the same layout, gave every figure again
-unchanged (runs/release_1_0.rst, runs/excerpts/). The ECO 1 column is of the
-ECO'd top of commit `95196ab` (whole run with `--record`, and `make
-eco1-own-checks`; runs/eco1.rst, runs/excerpts/eco1_signoff.txt), with the
-partition's `--release` run of `1f9bd2c`; these replace the 1.0 figures of
-the same row. "Same" means the figure did not change.
+unchanged (runs/release_1_0.rst, runs/excerpts/). The 1.1 column is of the
+release runs of commit `fb4b039` (the partition's and the ECO'd top's
+`--release` runs and `make eco1-own-checks`; runs/release_1_1.rst,
+runs/excerpts/release_1_1_*.txt). The partition's figures did not change. The
+1.1 figures replace the 1.0 figures of the rows on the top and the unit: the
+top's timing, clock pins, flat timing, the spine's clock spread, the top's IR
+drop and power, scan, DRC and LVS, the top's and the unit's cells, and the
+top's mutants; the unit's IR drop across the hierarchy is unchanged. The ECO'd
+top's whole run of `95196ab` with `--record` had given the same figures,
+save one survivor among the control mutants (runs/eco1.rst). "Same" means the
+figure did not change.
 
-| Target | Limit | 1.0 | ECO 1 | Run |
+| Target | Limit | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
 | Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | same | partition whole run, SIGNOFF PASS |
 | Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +26.1 ps at SS, +205.0 at TT, +247.7 at FF; hold +43.4 at SS, +27.2 at TT, +8.5 at FF; the same in func and bist, and shift setup over 4.4 ns (54 items) | setup +16.8 ps at SS, +205.5 at TT, +248.3 at FF; hold +44.2 at SS, +27.2 at TT, +9.2 at FF; the same in func and bist, shift setup over 4.4 ns (54 items) | top whole run, SIGNOFF PASS |
@@ -74,15 +73,15 @@ the same row. "Same" means the figure did not change.
 | Channels between partitions | at most 10 um | 8.01 um | same | `make check-utilization` |
 | SLVT share | at most 28% of cells | 0% at both levels | same | `make check-slvt` |
 | Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19%; 15.7 mW | same | partition whole run |
-| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.71%, VSS 1.78% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png); 370.7 mW for the unit | VDD 1.71%, VSS 1.78%; 370.9 mW | top whole run |
+| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.71%, VSS 1.78%; 370.7 mW for the unit | VDD 1.71%, VSS 1.78% (runs/xru_top_ir_VDD.png, runs/xru_top_ir_VSS.png); 370.9 mW for the unit | top whole run |
 | Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.40%, VSS 2.45% | same | `make check-ir-hierarchy` on both whole runs |
 | Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | same | top whole run |
 | Scan | every flop on a chain | 50,811 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | 50,827 flops | `make check-scan-shift` |
-| DRC | no marker beyond a stock block's | 0 judged markers at both levels; LVS clean (0 shorts, 0 of 75,387 nets open at the top) | 0 judged markers; LVS clean (0 shorts, 0 of 76,805 nets open) | whole runs; for 1.0 seeds 2 and 3 pass as well, 325 of 1,625 windows a draw (runs/release_1_0.rst) |
+| DRC | no marker beyond a stock block's | 0 judged markers at both levels; LVS clean (0 shorts, 0 of 75,387 nets open at the top) | 0 judged markers; LVS clean (0 shorts, 0 of 76,805 nets open) | whole runs; seeds 2 and 3 pass as well for each release, 325 of 1,625 windows a draw (runs/release_1_0.rst, runs/release_1_1.rst) |
 | Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | same | partition whole run |
 | Cells, top | 16,000 (estimate) | 17,807 synthesized, 68,009 routed | 17,964 synthesized, 69,427 routed (1,863 added, 445 removed) | top whole run |
 | Cells, unit | 192,000 (estimate) | 202,041 routed | 203,459 routed | both whole runs |
-| Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% lines and branches | top: 100% and 95% (one survivor, see Closed and open), 100% lines and branches; six faults of the new register caught | whole runs |
+| Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% lines and branches | top: 100% and 100% (30 of 30, 20 of 20), 100% lines and branches; six faults of the new register caught | whole runs |
 
 The requirements count each SRAM at 4 mW, an estimate, taking its abstract
 model to have no power. Its Liberty does carry pin power and leakage, about
@@ -112,45 +111,40 @@ clock spread, utilization and channels, SLVT share, IR drop across the
 hierarchy), every row of doc/design_review.rst, and release 1.0 with its
 hand-off: `make signoff` under the release bars and `make handoff` from a clean
 clone of `1848930`, with three DRC draws of the top passed on that layout.
-For release 1.1, closed: the
-specification of `DERR_LANES`, the RTL and bench patches (the bench caught
-21 changes of the new register, six of which stand as sign-off faults that CI
-plants), the review of the ECO plan by a reviewer who had no part in it, the
+Closed for release 1.1: the specification of `DERR_LANES`, the RTL and
+bench patches (the bench caught 21 changes of the new register, six of which
+stand as sign-off faults that CI plants, and a capture aimed at each
+partition answers the one control mutant that the ECO'd top's first draw
+left), the review of the ECO plan by a reviewer who had no part in it, the
 scripted ECO on the routed 1.0 top with its own sign-off configuration
 (`[frozen]`, goals, faults), the rebuild of the 1.0 top from its frozen
-scripts, byte for byte, the ECO'd top's whole sign-off run (SIGNOFF PASS,
-with its figures recorded) and the project's own checks on its layout, and
-every row of the ECO 1 review. The flow extracts its
-parasitics with the same open extractor as sign-off; on the final layout its
-routed setup at SS reads +25.6 ps against sign-off's +26.1 ps
-(runs/top_closure.rst). The last electrical miss, 43 scan-enable pins at
-371.8 ps on `0c389dc`, was fixed at its cause in the global-route stage.
+scripts, byte for byte, every row of the ECO 1 review, and release 1.1 with
+its hand-off: `make signoff` under the release bars and `make handoff` in a
+clean clone of `fb4b039`, with three DRC draws of the ECO'd top passed. The
+flow extracts its parasitics with the same open extractor as sign-off; on the
+final 1.0 layout its routed setup at SS reads +25.6 ps against sign-off's
++26.1 ps (runs/top_closure.rst), and on the ECO'd layout +16.4 ps against
++16.8 ps. The last electrical miss of 1.0, 43 scan-enable pins at 371.8 ps on
+`0c389dc`, was fixed at its cause in the global-route stage.
 
 Open:
 
-- Release 1.1: its `--release` runs from a clean clone of a commit that holds
-  the ECO'd top's recorded figures (runs/signoff.csv, written by the whole
-  run of `95196ab`), and its hand-off from the ECO'd layout (`make handoff`,
-  whose 1.1 targets have not run yet). Until then release 1.0 is the
-  signed-off release.
-- The ECO'd top's whole run of `95196ab` left one surviving control mutant
-  (`'phase_counting && phase_low_last'` stuck at 1 in
-  `u_part2.u_control.phase_high_less`, 19 of 20 caught). The `codec` run
-  now aims an uncorrectable capture at each partition where that enable
-  matters (doc/testbench.rst, Release 1.1), and sign-off's `--only mutants`
-  run on the patched sources caught it and every other drawn mutant (30 of
-  30, 20 of 20); the release run gives the figure of record.
-- One listed miss of the hand-off: read with the timing views of the
-  partitions and SRAMs, OpenSTA (3.1.0, and OpenROAD's timer alike) keeps
-  156,503 of the unit activity file's 196,181 entries, because its activity
-  propagation passes no clock-to-output arc and it keeps a set activity only
-  where that propagation arrives; the macros' outputs and the logic that
-  only they drive lose theirs, and the unit's own cells read about 157 mW
-  (an OpenSTA session of the hand-off's files, outside its checks). The
-  file is complete (an entry for every pin and port), and with the handed-off
-  power views (the same Liberty without timing groups) OpenSTA keeps every
-  entry and gives the unit's own cells 187.20 mW against sign-off's
-  187.17 mW. `make handoff` still runs the failing check and reports it.
+- ECO 1 cost 9.3 ps of setup at SS on 1.0's own worst path
+  (`u_core_reset.rst_n_stage[1]` to `u_regs.lane_en[7]`, +16.8 ps against
+  +26.1 ps; runs/eco1.rst); it is met, with less margin than 1.0.
+- One listed miss of the hand-off, in both releases: read with the timing
+  views of the partitions and SRAMs, OpenSTA (3.1.0, and OpenROAD's timer
+  alike) keeps 159,666 of the 1.1 unit activity file's 199,344 entries
+  (1.0: 156,503 of 196,181), because its activity propagation passes no
+  clock-to-output arc and it keeps a set activity only where that
+  propagation arrives; the macros' outputs and the logic that only they
+  drive lose theirs, and the unit's own cells then read low (about 157 mW in
+  an OpenSTA session of 1.0's files, outside the checks). The file is
+  complete (an entry for every pin and port), and with the handed-off power
+  views (the same Liberty without timing groups) OpenSTA keeps every entry
+  and gives the unit's own cells 187.39 mW against sign-off's 187.36 mW
+  (1.0: 187.20 against 187.17). `make handoff` still runs the failing check
+  and reports it.
 - Each SRAM counts at about 7.2 mW rather than the requirements' 4 mW (see
   above): sign-off adds the limits' 4 mW to the power that the SRAM's
   abstract Liberty gives.
@@ -159,8 +153,7 @@ Open:
   9,897 hold buffers), whose own power is about half of the unit's, and the
   partition's hold at FF is +2.2 ps.
 
-signoff/pending is empty: no check is known to fail on the signed-off 1.0
-layout or on the ECO'd top.
+signoff/pending is empty: no check is known to fail on either release.
 
 ## Rebuilding
 
@@ -191,7 +184,10 @@ each by reading it back, and lists them in `build/handoff/manifest.rst`
 (doc/integration.rst). `make ir-maps` draws the top's IR-drop maps from the
 last sign-off run, `make top-cell-kinds` counts the top's added cells by
 kind, `make model` runs the Murphi models, `make bench` the 1.0 testbench and
-`make eco1-bench` the patched one. Build products go to `build/`. The top's
+`make eco1-bench` the patched one. Build products go to `build/`. A stage
+is redone when the content of its inputs changes (sums kept beside its
+products in `build/`), not when a checkout gives its scripts new dates, so a
+fresh clone on a built folder rebuilds nothing. The top's
 whole sign-off needs about 20 GB of memory and two to three hours; run
 nothing else heavy beside it.
 
