@@ -142,7 +142,8 @@ with ``tile_rx_sel`` naming the bus (0 to 15) and ``tile_rx_hold`` the extra
 cycles ``h`` (0 to 15). The word is delivered on the lane's ``tile_rx_*``
 outputs in cycle ``u+7+h``, that is ``6+h`` cycles after the take. A lane can
 take one word per cycle. Words that no lane takes are never decoded or
-counted. A lane whose bit in ``LANE_EN`` is 0 ignores ``tile_rx_take``.
+counted. A lane whose bit in ``LANE_EN`` is 0 ignores ``tile_rx_take``, and
+words that it took before are still delivered.
 
 In the cycle of a delivery ``tile_rx_valid`` is 1 and ``tile_rx_data`` holds
 the word, corrected where the code allows. ``tile_rx_corrected`` and
@@ -181,8 +182,9 @@ Event               Dir    Meaning
 ==================  =====  ===================================================
 sync_start          in     Cycle 0 of a new phase. Send and receive entries of
                            the phase may start in this same cycle.
-sync_end            in     Every tile is at the barrier. The phase has no send
-                           or receive entry in this cycle or later.
+sync_end            in     Every tile is at the barrier. Tiles send and take
+                           nothing from here until cycle 0 of the next phase
+                           or repeat.
 sync_done           out    Exactly 20 cycles after ``sync_end``
                            (``ALIGN_DEPTH + 8``), once every word taken in the
                            phase has been decoded.
@@ -217,9 +219,11 @@ before the decision. After ``sync_done`` it sends exactly one of
 ``sync_start`` (no unit asked), ``sync_replay_ack`` (some unit asked, every
 unit is ok and the chip's retry limit is not reached) or
 ``sync_replay_abort``. The unit does not check these rules. It answers every
-``sync_end`` with a ``sync_done``, and a core reset between ``sync_end`` and
-``sync_done`` loses that ``sync_done``, so the network must not reset the unit
-from the cycle of ``sync_end`` to the cycle of ``sync_done``.
+``sync_end`` that it takes with a ``sync_done``, and a core reset between
+``sync_end`` and ``sync_done`` loses that ``sync_done``, so the network must
+not reset the unit from the cycle of ``sync_end`` to the cycle of
+``sync_done``, and it sends no sync event in cycles ``f+2`` to ``r+2`` of a
+core reset (see Resets).
 
 On ``sync_replay_ack`` in cycle ``a`` every unit repeats the phase, whether
 it asked or not. Cycle 0 of the repeated phase is cycle ``a+16``, and the
@@ -233,8 +237,9 @@ tiles' repeated phase starts in that cycle:
   repeat, so the cycles before a lane's first word may differ.
 * ``tile_replay`` is 1 on every lane in cycle ``a+16`` only. The tiles discard
   what they received in the phase and run their receive schedule again from
-  cycle 0. Takes of the repeat may start in cycle ``a+16``. No word taken
-  before cycle ``a+16`` is delivered in that cycle or later.
+  cycle 0. Takes of the repeat may start in cycle ``a+16``. A core reset
+  between ``sync_replay_ack`` and cycle ``a+16`` cancels that ``tile_replay``
+  pulse.
 * A repeated phase ends with ``sync_end`` and ``sync_done`` like the first,
   and may itself be repeated or aborted. The retained copy is not changed by
   a repeat.
@@ -257,7 +262,8 @@ Register file
 The AXI4-Lite slave has a 4 KB window. Registers are 32 bits wide at
 word-aligned offsets; ``axi_awaddr[1:0]``, ``axi_araddr[1:0]`` and both
 ``prot`` inputs are ignored. Every response is OKAY. Offsets that the table
-does not list read as 0 and ignore writes.
+does not list read as 0 and ignore writes. Bits outside the listed fields
+read 0 and ignore writes.
 
 =======  ======================  ======  ==========  =========================================
 Offset   Name                    Access  Reset       Fields
@@ -266,7 +272,7 @@ Offset   Name                    Access  Reset       Fields
 0x004    LANE_EN                 RW      0x0000FFFF  [15:0] lane enables
 0x008    IRQ_STATUS              W1C     0           [0] abort, [1] uncorrectable word,
                                                      [2] not ok at ``sync_done``,
-                                                     [3] schedule conflict, [4] repeat started
+                                                     [3] schedule conflict, [4] repeat acknowledged
 0x00C    IRQ_ENABLE              RW      0x00000001  [4:0] as IRQ_STATUS
 0x010    REPLAY_COUNT            RC      0           repeats acknowledged
 0x014    ABORT_COUNT             RC      0           aborts received
@@ -299,22 +305,25 @@ that firmware can tell a failing link, which hits the lanes that read one
 bus, from a failing tile. Bit ``n`` is set by exactly the event that counts
 in ``UNCORR_COUNT[n]``, with the same timing, and several lanes in one cycle
 set their bits together. A write clears each bit of 15:0 that has a 1 in its
-data and its byte strobe set, and leaves the others. Bits 31:16 read 0.
+data and its byte strobe set, and leaves the others.
 
 Every register that an event sets lives in the ``core_clk`` domain, so no
 event is lost between two ``axi_clk`` edges. The rules where requests meet:
 
 * A delivery in cycle ``d`` counts as an event in cycle ``d+1``, and the
   counters, ``IRQ_STATUS`` and the capture registers hold its effect from
-  cycle ``d+2``. The other events count in the cycle after the port event
-  or ``sync_done`` that causes them.
+  cycle ``d+2``. A schedule conflict of a take in cycle ``c`` counts in
+  cycle ``c+5``, and a ``sync_done`` with ``sync_replay_ok`` 0 counts in its
+  own cycle. The other events count in the cycle after the port event that
+  causes them.
 * An event and a clear of the same register in the same core cycle: the
   clear acts first, then the event, so a counter reads 1 and a status bit
   stays set.
 * Two lanes' events never share a counter. Several status events in one
   cycle set their bits together.
-* A write takes effect in the core cycle that follows the ``axi_clk`` edge at
-  which it is accepted. A read returns the register as it stood just before
+* A write accepted at the ``axi_clk`` edge that ends core cycle ``E`` acts in
+  cycle ``E+1``: the register holds the new value, and ``LANE_EN`` gates tile
+  words and takes, from cycle ``E+2``. A read returns the register as it stood just before
   the edge at which the read is accepted. A read accepted at the same edge
   as a write to the same register therefore returns the old value, and a read
   accepted at any later edge returns the new one.
@@ -327,7 +336,7 @@ event is lost between two ``axi_clk`` edges. The rules where requests meet:
 
 ``axi_irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. It is
 registered in the ``axi_clk`` domain, so it follows the status within two
-``axi_clk`` cycles. It is 0 from the second ``axi_clk`` cycle of
+``axi_clk`` cycles. It is 0 from the third ``axi_clk`` cycle of
 ``axi_rst_n``.
 
 Test data register and memory BIST
@@ -387,9 +396,10 @@ Reset         Minimum length      Clears
 ============  ==================  ===========================================================
 core_rst_n    8 ``core_clk``      Every core register: send and receive pipelines, alignment
               cycles              buffers, counters, status, LANE_EN and IRQ_ENABLE (to their
-                                  reset values), the sync state (copy incomplete, no request
-                                  pending), and BIST (a running test stops, BUSY, DONE and FAIL
-                                  return to 0).
+                                  reset values), the sync state (copy incomplete, and a
+                                  request for a repeat that holds until the next
+                                  ``sync_start``), and BIST (a running test stops, BUSY, DONE
+                                  and FAIL return to 0).
 axi_rst_n     4 ``axi_clk``       The AXI interface: transfers in progress are dropped,
               cycles              ``axi_bvalid``, ``axi_rvalid`` and ``axi_irq`` go to 0. The
                                   registers keep their values.
@@ -403,7 +413,8 @@ The core reset is pipelined inside the unit, so it reaches the ports a few
 cycles after the pin. Let ``f`` be the first and ``r`` the last cycle in which
 ``core_rst_n`` is 0. Sync events in cycles ``f+2`` to ``r+2`` and tile words
 offered in cycles ``f+3`` to ``r+3`` are ignored, and events and words before
-that are taken. The sync ports accept events again from cycle
+that are taken. Tile words and takes before cycle ``f+3`` see ``LANE_EN`` as it
+stood before the reset. The sync ports accept events again from cycle
 ``r+3`` and the tile ports take words from cycle ``r+4``. From cycle ``f+4``
 until the ports accept again, every output of the core domain holds its reset
 value: ``tile_rx_valid``, the flags, ``tile_replay`` and the ``sync_*``
