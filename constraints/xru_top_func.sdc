@@ -104,9 +104,3 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to $sync_first
 set_false_path -hold -from [get_clocks tck] -to $sync_first
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first
-# The TDR captures the collars' fail bits without a synchronizer, qualified by
-# the synchronized DONE, because the core holds them stable while DONE is set.
-# They keep the same one-period bound.
-set tdr_capture [get_cells u_tdr.shift_reg*]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $tdr_capture
-set_false_path -hold -from [get_clocks core_clk] -to $tdr_capture

@@ -70,7 +70,7 @@ set_output_delay {*}$test -min 0 $tap_outputs
 
 # TCK crossings
 # While the chains shift, every scan flop takes SI, so the data inputs of the
-# synchronizers' first stages and of the TDR's capture flops carry nothing.
+# synchronizers' first stages carry nothing.
 # The timer still times D, since the scan flop's Liberty does not condition it
 # on SE, and the shift clocks are related here. These paths keep one shift
 # period as their bound, and their hold is not checked, as in mission mode.
@@ -79,6 +79,3 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks tck] -to $sync_first
 set_false_path -hold -from [get_clocks tck] -to $sync_first
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first
-set tdr_capture [get_cells u_tdr.shift_reg*]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $tdr_capture
-set_false_path -hold -from [get_clocks core_clk] -to $tdr_capture

@@ -327,12 +327,15 @@ event is lost between two ``axi_clk`` edges. The rules where requests meet:
   the edge at which the read is accepted. A read accepted at the same edge
   as a write to the same register therefore returns the old value, and a read
   accepted at any later edge returns the new one.
-* Read and write channels are independent. The slave holds at most one
-  write and one read in progress. It accepts a write address and its data
-  together, in the cycle in which both valids are high, and answers with
-  ``axi_bvalid`` no earlier than the next cycle. It answers a read with
-  ``axi_rvalid`` no earlier than the next cycle. A master may wait any time
-  for a ready.
+* Read and write channels are independent. The slave holds at most one write
+  and one read in progress. It takes the address and the data of a write in
+  one cycle or in different cycles, in either order, and holds the beat that
+  comes first. A write is accepted at the edge at which the later of its two
+  beats is taken, and is answered with ``axi_bvalid`` no earlier than the next
+  cycle. No further address or data beat is taken until the edge after the one
+  that takes the write's response. It answers a read with ``axi_rvalid`` no
+  earlier than the next cycle. No ready depends on a valid of the same cycle,
+  and a master may wait any time for a ready.
 
 ``axi_irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. It is
 registered in the ``axi_clk`` domain, so it follows the status within two
@@ -371,15 +374,20 @@ reset to 1 by ``core_rst_n``, so a START that powers up as 1 (``tck`` parked
 and no ``tap_rst_n``), or stays 1 across a core reset, never starts a test. A
 second test needs START written to 0 and then to 1. A change from 0 to 1
 while a test runs is ignored, and MASK is taken when a test starts. START
-and the status bits each pass a two-flop synchronizer, so a test starts
-within four ``core_clk`` cycles of the update, and BUSY and DONE reach a
-capture within three ``tck`` cycles of changing.
+passes a two-flop synchronizer, so a test starts within four ``core_clk``
+cycles of the update. BUSY, DONE and FAIL pass one together, so BUSY and DONE
+reach a capture within three ``tck`` cycles of changing, and a capture that
+shows DONE 1 shows the FAIL of the test that finished, also just after a
+start or a core reset.
 
 A test runs March C- on every SRAM whose MASK bit is set, first with a solid
 background (all 0) and then with a checkerboard (bit ``j`` of row ``r`` is
 ``(j + r) mod 2``), one operation a cycle: 5,120 ``core_clk`` cycles plus a
-few of pipeline. BUSY is 1 while it runs, and FAIL is undefined then. At the end DONE is set and FAIL holds one bit per SRAM, set if any read
-of that SRAM differed from the expected data. DONE and FAIL stay stable until
+few of pipeline. BUSY is 1 while it runs, and FAIL is undefined then. At the
+end DONE is set and FAIL holds one bit per SRAM, set if any read of that SRAM
+differed from the expected data. BUSY and DONE are never 1 together. DONE
+rises two ``core_clk`` cycles after BUSY falls, so a capture in between can
+show both at 0, and a test program polls DONE. DONE and FAIL stay stable until
 the next test starts, which clears them. BIST takes the SRAMs from the
 partitions for its whole run, so a phase that overlaps it is not
 replayable.
@@ -429,7 +437,8 @@ core cycles after ``core_rst_n`` falls until at least its rise, and a
 transfer is accepted again no later than eight core cycles after
 ``core_rst_n`` rises. A transfer accepted before the reset reached the AXI
 side still gets its response, and its effect on the registers may or may not
-survive the reset. While ``axi_rst_n`` is 0 and for at most two ``axi_clk``
+survive the reset. A write whose first beat was taken before then takes its
+other beat, and acts, once the reset has ended. While ``axi_rst_n`` is 0 and for at most two ``axi_clk``
 cycles after it, the slave accepts nothing and drives ``axi_bvalid`` and
 ``axi_rvalid`` to 0.
 

@@ -263,7 +263,8 @@ domain, so no one-cycle event can fall between two ``axi_clk`` edges.
 =========  ========  ========================================================
 Step       Clock     Work
 =========  ========  ========================================================
-accept     axi_clk   address and data taken together and held in the slave
+accept     axi_clk   address and data taken in one cycle or one after the other,
+                     the first held in the slave
 write      core_clk  one-cycle pulse in the core cycle after the accepting edge,
                      the register bank updates
 read       axi_clk   the read data register samples the core registers through
@@ -298,7 +299,11 @@ B4     collar              compare ``rd_out`` with the expected pattern, sticky
 
 The test data register sits at the west end on ``tck``. START and MASK cross
 into ``core_clk`` through two-flop synchronizers, and MASK is qualified by the
-synchronized START. BUSY and DONE cross back the same way and qualify FAIL. The
+synchronized START. BUSY, DONE and FAIL cross back through one synchronizer
+from status registers in the controller, which load FAIL from the collars two
+cycles before DONE rises and clear it two cycles after DONE falls, at a start
+and at a core reset alike. Each bit then settles alone without a capture ever
+pairing DONE 1 with another test's FAIL, and FAIL is captured only with DONE. The
 core side starts a test only on a 0-to-1 change of the synchronized START,
 with its history flop reset to 1, so a START that powers up as 1 never starts a
 test in mission mode.
@@ -374,7 +379,7 @@ chain ahead of the partitions. Partition 0's scan inputs would then have come
 from top flops instead of the ``scan_in`` pins, and the equivalence proofs of
 the top, which compare every partition input with the RTL while ``scan_en`` is
 0, failed on them. With the top's chains last, only the unit's ``scan_out``
-pins change, and those are declared as added by the layout. The TDR's 32 flops
+pins change, and those are declared as added by the layout. The TDR's 48 flops
 on ``tck`` stay off the chains, because the TDR is itself a shift register
 between ``tap_tdi`` and ``tap_tdo`` and is tested through the TAP.
 
@@ -384,7 +389,7 @@ unit in one hop. Each top chain therefore starts at partition 4's scan output
 and ends at its ``scan_out`` pin, both at the west end. The spine's
 ``core_clk`` flops are cut by height into 32 strips and the east end's into 16
 slices, and chain ``i`` runs east along strip ``2i``, snakes through east slice
-``i`` and comes back west along strip ``2i + 1``. The last chain takes the 66
+``i`` and comes back west along strip ``2i + 1``. The last chain takes the 68
 ``axi_clk`` flops of the register file near its west end, ahead of its last
 eight ``core_clk`` flops, because a chain that ended on ``axi_clk`` would give
 ``scan_out`` half a core period in mission mode.

@@ -24,8 +24,10 @@ then puts the inputs for the current cycle on the pins and gives them to the
 model. Test code sets the next cycle's inputs between two falling edges. AXI
 inputs change only in the half of the ``axi_clk`` period after its rising
 edge, and a handshake is judged from the outputs sampled just before the
-edge that takes it. The TAP signals change on falling edges of ``tck`` and
-``tap_tdo`` is read there too.
+edge that takes it. A write puts its address and data up together, and
+each valid falls at its own handshake, since the slave may take the two
+beats at different edges. The TAP signals change on falling edges of
+``tck`` and ``tap_tdo`` is read there too.
 
 The model follows the specification's cycle numbers. A word offered in cycle
 ``t`` is on ``xchg_out`` from ``t+3``, a word taken in cycle ``u+1`` is
@@ -115,11 +117,18 @@ Each run is one ``+test=NAME`` entry, and ``bist_fault`` adds
        bits 1:0 and ``prot``, byte strobes, known event counts per lane,
        every counter above 0 before single counters are cleared, a
        core reset in mid-phase, an empty phase repeated unasked, and a read
-       and a write of one register presented together.
+       and a write of one register presented together. Writes with the data
+       beat first and with the address beat first, the second beat raised
+       two ``axi_clk`` cycles after the first is taken. Both orders again
+       with ``axi_bready`` held 0 for six cycles of a waiting response,
+       while the next write waits on both channels.
      - Reset values (written out in the bench), access types, RC and W1C
        rules, ``axi_irq``, the old value for a read taken at the edge of a
-       write.
-     - register file table and rules
+       write. For the split writes, the value read back, one response per
+       write and none before the cycle after the later beat, ``axi_bvalid``
+       held until ``axi_bready``, and no ready on a channel whose beat is
+       held until the write is answered.
+     - register file table and rules, write beats in either order
    * - ``crossing``
      - Single events on both core phases of an ``axi_clk`` period, and a
        clear of ``CORR_COUNT``, ``IRQ_STATUS`` and ``DERR_INFO`` with an
@@ -170,14 +179,20 @@ Each run is one ``+test=NAME`` entry, and ``bist_fault`` adds
    * - ``bist_fault``
      - Runs with ``+sram_stuck=7``. One phase stays open for 65,600 cycles.
        Inside it, three tests: MASK 0xFF with START written to 0 and back
-       to 1 while BUSY, MASK 0x7F and MASK 0x80. Then a double error taken
-       after phase cycle 0xFFFF.
-     - FAIL is 0x80, 0x00 and 0x80. Every test is BUSY 400 cycles before
-       5,120 cycles from its start and DONE 200 cycles after, so the second
-       START is ignored. ``DERR_OFFSET`` reads 0xFFFF, and the phase asks
+       to 1 while BUSY, MASK 0x7F and MASK 0x80. Then a test with MASK 0xFF
+       polled until DONE, and a restart read in the shortest TAP path
+       (Update-DR at ``tck`` rise U, Select-DR-Scan at U+1, Capture-DR at
+       U+2). Then a double error taken after phase cycle 0xFFFF. After the
+       phase, a core reset of 8 cycles with a scan started as it ends.
+     - FAIL is 0x80, 0x00 and 0x80. Each of these tests is BUSY 400 cycles
+       before 5,120 cycles from its start and DONE 200 cycles after, so the
+       second START is ignored. The capture at U+2 and the one after the
+       core reset read DONE 0, or DONE 1 with FAIL 0x80. The restarted test
+       is BUSY 2,000 cycles in and ends with FAIL 0x80, and the reset leaves
+       DONE and FAIL at 0. ``DERR_OFFSET`` reads 0xFFFF, and the phase asks
        and vetoes.
-     - BIST fail path, MASK to the SRAMs, START during a test,
-       ``DERR_OFFSET`` limit
+     - BIST fail path, MASK to the SRAMs, START during a test, status
+       captured just after a start and a core reset, ``DERR_OFFSET`` limit
 
 Cases from the replay models
 ----------------------------
@@ -275,9 +290,9 @@ that ``tools/`` names, and ``make bench-random-start SEED=N`` runs
 ``+seed=N`` (default 1) and ``+report=N``, the number of mismatches printed
 (default 40).
 
-All twelve runs together take about 7 s of Verilator run time and the
-build about 40 s on four threads. The slowest runs are ``replay``,
-``bist_fault`` and ``workload``, at 1 to 1.5 s each.
+All twelve runs together take about 9 s of Verilator run time and the
+build about 50 s on four threads. The slowest run is ``bist_fault`` at
+about 2 s, followed by ``replay`` and ``workload`` at 1 to 1.5 s each.
 
 Faulty SRAM
 -----------
@@ -375,6 +390,32 @@ the bench was run against it. Every one was caught.
      - ``replay_sparse``
      - repeated words 0 and 1 of lane 1 in the two-word phase (also caught
        earlier in the run)
+   * - Write beats taken only together, while each ready stays 1 for a beat
+       alone (the slave of release 1.1)
+     - ``registers``
+     - ``wready`` 1 while a data beat is held, then no response to the
+       write with its data first
+   * - ``axi_bvalid`` held for one cycle whatever ``axi_bready`` does
+     - ``registers``
+     - ``axi_bvalid`` fell before ``axi_bready``
+   * - ``axi_bvalid`` raised at the edge that accepts the write
+     - ``registers``
+     - ``axi_bvalid`` with no accepted write waiting for it
+   * - Readies that ignore a waiting response
+     - ``registers``
+     - a second address beat taken while one is held
+   * - FAIL let into the capture straight from the collars while the
+       synchronized DONE is 1 (the TDR of release 1.1)
+     - ``bist_fault``
+     - DONE 1 with FAIL 0x00 in the capture at U+2, and again in the
+       capture after the core reset
+   * - DONE kept through a core reset
+     - ``bist_fault``
+     - DONE 1 after the core reset that followed a finished test
+   * - A start ignored while DONE is 1
+     - ``bist_fault``
+     - BUSY 0 and DONE 1 near the end of the test with MASK 0x7F, and
+       2,000 cycles into the restarted test
 
 Known misses
 ------------
@@ -392,8 +433,16 @@ twelve runs. The bench leaves out the following.
 * Counters at 0xFFFFFFFF, which need billions of events.
 * FAIL while a test runs, which the specification defines only once DONE is
   set.
-* A master that holds ``axi_bready`` or ``axi_rready`` low for long, beyond
-  the pending responses in ``reset_ports``.
+* A master that holds ``axi_rready`` low for long, beyond the pending read
+  in ``reset_ports``. ``axi_bready`` is held 0 for six cycles in
+  ``registers`` only.
+* A beat taken at the same edge as the response of the write before it,
+  which the specification rules out. The bench accepts it.
+* The core cycle in which a write with split beats takes effect. The bench
+  reads the register back some cycles later.
+* A capture just after a start or a core reset that shows DONE 0 is not
+  judged further, and the check tells the two FAIL values apart only with
+  ``+sram_stuck``, since the finished test's FAIL is otherwise 0 as well.
 * A sync event in the first two cycles of a core reset and a tile word in the
   first three, which the specification says may still be taken. The model
   takes them.

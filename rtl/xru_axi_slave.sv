@@ -1,8 +1,10 @@
 // AXI4-Lite slave in axi_clk, with at most one write and one read in progress.
-// A write is accepted with its address and data together and reaches the
-// core-side register bank as a request held for one axi_clk cycle. A read
-// samples the bank's mux at the accepting edge, across the timed 2:1 path from
-// core_clk. The readies stay 0 while either reset is applied.
+// The address and data beats of a write are taken together or in either order,
+// the first one is held, and the write is accepted at the edge that takes the
+// second and reaches the core-side register bank as a request held for one
+// axi_clk cycle. A read samples the bank's mux at the accepting edge, across the
+// timed 2:1 path from core_clk. No ready depends on a valid, and the readies
+// stay 0 while either reset is applied.
 module xru_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -55,44 +57,68 @@ module xru_axi_slave (
   // The raw axi_rst_n also holds the readies and valids at 0, so that nothing
   // is accepted or answered in the first cycle of a reset.
   logic accepting;
+  logic address_held;
+  logic data_held;
   logic bvalid;
   logic rvalid;
 
   assign accepting = axi_rst_n & rst_n & ~core_in_reset;
-  assign axi_awready = accepting & ~bvalid;
-  assign axi_wready = accepting & ~bvalid;
+  assign axi_awready = accepting & ~bvalid & ~address_held;
+  assign axi_wready = accepting & ~bvalid & ~data_held;
   assign axi_arready = accepting & ~rvalid;
   assign axi_bvalid = axi_rst_n & bvalid;
   assign axi_rvalid = axi_rst_n & rvalid;
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
 
-  // write
+  // write beats
+  logic address_take;
+  logic data_take;
   logic write_accept;
 
-  assign write_accept = axi_awvalid & axi_wvalid & axi_awready;
+  assign address_take = axi_awvalid & axi_awready;
+  assign data_take = axi_wvalid & axi_wready;
+  assign write_accept = (address_take | address_held) & (data_take | data_held) & (address_take | data_take);
 
+  // A beat held across a core reset completes its write once the reset has
+  // ended, since the master may already be waiting for its response.
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
       bvalid <= 1'b0;
       write_request <= 1'b0;
     end else begin
+      address_held <= (address_held | address_take) & ~write_accept;
+      data_held <= (data_held | data_take) & ~write_accept;
       bvalid <= write_accept | (bvalid & ~axi_bready);
       write_request <= write_accept;
     end
   end
 
-  logic write_clk;
+  // address and data registers, each loaded by its own beat
+  logic address_clk;
+  logic data_clk;
 
-  xru_clock_gate u_write_gate (
+  xru_clock_gate u_address_gate (
     .clk         (axi_clk),
-    .enable      (write_accept),
+    .enable      (address_take),
     .test_enable (scan_en),
-    .gated_clk   (write_clk)
+    .gated_clk   (address_clk)
   );
 
-  always_ff @(posedge write_clk) begin
+  xru_clock_gate u_data_gate (
+    .clk         (axi_clk),
+    .enable      (data_take),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     write_index <= axi_awaddr;
+  end
+
+  always_ff @(posedge data_clk) begin
     write_data <= axi_wdata;
     write_strobe <= axi_wstrb;
   end

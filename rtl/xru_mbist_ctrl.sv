@@ -2,8 +2,10 @@
 // synchronized TDR start bit runs the six march elements over all 256 rows,
 // first on a solid background and then on a checkerboard, one operation per
 // cycle on every SRAM whose mask bit was set at the start. Commands leave in
-// registers and each collar compares its own reads, so the controller only
-// tracks the sequence and reports busy and done.
+// registers and each collar compares its own reads, and once the last compare
+// has landed the collars' fail bits are loaded into the status for the TDR. The
+// status bits BUSY, DONE and FAIL change in a fixed order at least two cycles
+// apart, so that a tck synchronizer can take them as one word.
 module xru_mbist_ctrl
   import xru_pkg::*;
 (
@@ -15,9 +17,11 @@ module xru_mbist_ctrl
   input  logic                  start_sync,
   input  logic [PARTS-1:0]      mask_sync,
 
-  // status
+  // busy for the sequencer, and the status for the TDR
   output logic                  busy,
-  output logic                  done,
+  output logic                  status_busy,
+  output logic                  status_done,
+  output logic [PARTS-1:0]      status_fail,
 
   // commands to the collars
   output logic                  bist_active,
@@ -26,7 +30,10 @@ module xru_mbist_ctrl
   output logic                  bist_we,
   output logic [RET_ADDR_W-1:0] bist_addr,
   output logic                  bist_even,
-  output logic                  bist_odd
+  output logic                  bist_odd,
+
+  // collars' sticky fail bits
+  input  logic [PARTS-1:0]      collar_fail
 );
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
@@ -138,29 +145,68 @@ module xru_mbist_ctrl
     bist_odd <= op_value ^ (checkerboard & ~op_row[0]);
   end
 
-  // The collars register the commands and compare in two stages, so the
-  // last read's result lands three cycles after its command leaves here.
-  logic [1:0] drain;
+  // The collars register the commands and compare in two stages and then set
+  // their fail bits, so the last read's result lands four cycles after its
+  // command leaves here.
+  logic [2:0] drain;
+  logic       finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain <= '0;
     end else begin
-      drain <= {drain[0], bist_active};
+      drain <= {drain[1:0], bist_active};
     end
   end
 
-  // busy until the last read has been compared, then done
+  assign finish = busy & ~running & ~bist_active & ~|drain;
+
+  // busy until the last read has been compared
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      done <= 1'b0;
     end else if (start_pulse) begin
       busy <= 1'b1;
-      done <= 1'b0;
-    end else if (busy && !running && !bist_active && !drain[0] && !drain[1]) begin
+    end else if (finish) begin
       busy <= 1'b0;
-      done <= 1'b1;
+    end
+  end
+
+  // Status for the TDR. Each bit is synchronized on its own, so FAIL is loaded
+  // two cycles before DONE rises and cleared two cycles after DONE falls, and
+  // BUSY never changes within two cycles of DONE. Two cycles keep the changes
+  // apart at the synchronizer, since each path may take up to one core period.
+  logic [1:0] finished;
+  logic       done_late;
+  logic       fail_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= '0;
+      status_busy <= 1'b0;
+      status_done <= 1'b0;
+    end else begin
+      finished <= {finished[0], finish};
+      status_busy <= busy & ~finish & ~done_late;
+      status_done <= (status_done | (finished[1] & ~busy)) & ~start_pulse;
+    end
+  end
+
+  // not reset, so that it holds DONE from before in the first cycle of a core
+  // reset
+  always_ff @(posedge clk) begin
+    done_late <= status_done;
+  end
+
+  // A core reset clears the fail bits only two cycles after DONE is 0, as a
+  // start does.
+  assign fail_clear = ~status_done & ~done_late & (~rst_n | (busy & ~finish));
+
+  always_ff @(posedge clk) begin
+    if (fail_clear) begin
+      status_fail <= '0;
+    end else if (rst_n && finish) begin
+      status_fail <= collar_fail;
     end
   end
 

@@ -1,8 +1,9 @@
 // Memory BIST test data register in the tck domain. Capture loads START, MASK
-// and the synchronized BIST status into the 19-bit shift register, shift moves
-// it towards tap_tdo, and update copies the low nine bits into START and MASK.
-// FAIL comes straight from the collars and is only let into the capture while
-// the synchronized DONE is 1, because the core holds FAIL stable while DONE is set.
+// and the BIST status into the 19-bit shift register, shift moves it towards
+// tap_tdo, and update copies the low nine bits into START and MASK. BUSY, DONE
+// and FAIL pass one synchronizer, which the core drives in an order that never
+// pairs DONE 1 with another test's FAIL, and FAIL is captured as 0 while DONE
+// is 0.
 module xru_tdr
   import xru_pkg::*;
 (
@@ -29,15 +30,16 @@ module xru_tdr
   localparam int TDR_W = 2 * PARTS + 3;
 
   // status from core_clk
-  logic busy_sync;
-  logic done_sync;
+  logic             busy_sync;
+  logic             done_sync;
+  logic [PARTS-1:0] fail_sync;
 
   xru_sync #(
-    .WIDTH (2)
+    .WIDTH (PARTS + 2)
   ) u_status_sync (
     .clk      (tck),
-    .async_in ({bist_done, bist_busy}),
-    .sync_out ({done_sync, busy_sync})
+    .async_in ({bist_fail, bist_done, bist_busy}),
+    .sync_out ({fail_sync, done_sync, busy_sync})
   );
 
   // tap_rst_n comes from the TAP controller on tck and is used as it arrives,
@@ -66,7 +68,7 @@ module xru_tdr
   logic [TDR_W-1:0] shift_reg;
   logic [PARTS-1:0] fail_qualified;
 
-  assign fail_qualified = bist_fail & {PARTS{done_sync}};
+  assign fail_qualified = fail_sync & {PARTS{done_sync}};
 
   always_ff @(posedge tdr_clk) begin
     if (!tap_rst_n) begin

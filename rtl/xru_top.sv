@@ -239,7 +239,9 @@ module xru_top
   logic [PARTS-1:0]      tdr_mask;
   logic                  start_sync;
   logic [PARTS-1:0]      mask_sync;
-  logic                  bist_done;
+  logic                  status_busy;
+  logic                  status_done;
+  logic [PARTS-1:0]      status_fail;
   logic [PARTS-1:0]      bist_fail;
   logic                  bist_active;
   logic [PARTS-1:0]      bist_enable;
@@ -261,9 +263,9 @@ module xru_top
     .scan_en     (scan_en),
     .start       (tdr_start),
     .mask        (tdr_mask),
-    .bist_busy   (bist_busy),
-    .bist_done   (bist_done),
-    .bist_fail   (bist_fail)
+    .bist_busy   (status_busy),
+    .bist_done   (status_done),
+    .bist_fail   (status_fail)
   );
 
   // MASK is static while a test is started and is only taken with the
@@ -283,14 +285,17 @@ module xru_top
     .start_sync  (start_sync),
     .mask_sync   (mask_sync),
     .busy        (bist_busy),
-    .done        (bist_done),
+    .status_busy (status_busy),
+    .status_done (status_done),
+    .status_fail (status_fail),
     .bist_active (bist_active),
     .bist_enable (bist_enable),
     .bist_clear  (bist_clear),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_even   (bist_even),
-    .bist_odd    (bist_odd)
+    .bist_odd    (bist_odd),
+    .collar_fail (bist_fail)
   );
 
   // Partitions and their SRAM collars. Unit scan chain i runs through chain i

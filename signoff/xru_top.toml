@@ -8,6 +8,42 @@ synth = "build/xru_top/synth/netlist.v"
 def = "build/xru_top/final/xru_top.def"
 gds = "build/xru_top/final/xru_top.gds"
 
+# The write slave and the TDR capture of release 1.1, which the registers and
+# bist_fault runs must catch.
+[[fault]]
+patch = "tests/cases/axi_lone_beat_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/tdr_fail_unsynchronized.patch"
+fails = "bench"
+
+# Faults of DERR_LANES, which the bench must catch, since the draw of mutants
+# over the whole top may take none of its sixteen bits.
+[[fault]]
+patch = "tests/cases/derr_lanes_set_by_corrected.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/derr_lanes_strobe_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/derr_lanes_clear_without_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/derr_lanes_event_lost_to_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/derr_lanes_reset_ones.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/derr_lanes_read_offset.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xru_top_func.sdc"]
@@ -70,13 +106,8 @@ reason = "START and MASK of the TDR cross from tck into core_clk through u_start
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.busy*", "u_mbist.done*"]
-reason = "BUSY and DONE cross from core_clk into tck through u_tdr.u_status_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ret*.bist_fail*"]
-reason = "the collars hold their fail bits stable while DONE is set, and the TDR captures them only with the synchronized DONE"
+from = ["u_mbist.status_*"]
+reason = "BUSY, DONE and FAIL cross from core_clk into tck through u_tdr.u_status_sync; the BIST controller changes them at least two core cycles apart, FAIL before DONE rises and after it falls, so no capture pairs DONE 1 with another test's FAIL"
 
 [[allow]]
 what = "constant_output"
@@ -98,13 +129,13 @@ reason = "no writable field lies above bit 15, and counters clear on any write w
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lock-up latches (DLLx1) where a scan chain changes clock and before an axi_clk join into partition 0 (plan, Scan)"
+reason = "two lock-up latches (DLLx1) in unit chain 15, where the top's chain passes from core_clk to the register file's axi_clk flops and back (plan, Scan)"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps the top's flops for their mux-D scan twins and stitches its own chains ahead of the partitions'"
+reason = "the layout swaps the top's flops for their mux-D scan twins and stitches its own chains after the partitions', each ending at its scan_out pin"
 
 # Feed points of the chip's 50 um bump grid, which starts 25 um from the
 # unit's lower-left corner with VDD there and alternates in both directions.

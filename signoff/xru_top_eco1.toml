@@ -206,7 +206,7 @@ reason = "BUSY and DONE cross from core_clk into tck through u_tdr.u_status_sync
 [[crossing]]
 scheme = "qualified"
 from = ["u_ret*.bist_fail*"]
-reason = "the collars hold their fail bits stable while DONE is set, and the TDR captures them only with the synchronized DONE"
+reason = "the TDR captures the collars' fail bits only with the synchronized DONE, and they are stable from the end of a test until the next start or core reset; for two tck cycles after a start or a core reset a capture can show DONE 1 with the fail bits already cleared"
 
 [[allow]]
 what = "constant_output"
@@ -228,13 +228,13 @@ reason = "no writable field lies above bit 15, and counters clear on any write w
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lock-up latches (DLLx1) where a scan chain changes clock and before an axi_clk join into partition 0 (plan, Scan)"
+reason = "two lock-up latches (DLLx1) in unit chain 15, where the top's chain passes from core_clk to the register file's axi_clk flops and back (plan, Scan)"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps the top's flops for their mux-D scan twins and stitches its own chains ahead of the partitions'"
+reason = "the layout swaps the top's flops for their mux-D scan twins and stitches its own chains after the partitions', each ending at its scan_out pin"
 
 # Feed points of the chip's 50 um bump grid, which starts 25 um from the
 # unit's lower-left corner with VDD there and alternates in both directions.

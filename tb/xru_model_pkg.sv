@@ -22,6 +22,7 @@ package xru_model_pkg;
   localparam logic [11:0] REG_NOT_REPLAYABLE_COUNT = 12'h018;
   localparam logic [11:0] REG_DERR_INFO = 12'h020;
   localparam logic [11:0] REG_DERR_OFFSET = 12'h024;
+  localparam logic [11:0] REG_DERR_LANES = 12'h028;
   localparam logic [11:0] REG_CORR_COUNT = 12'h040;
   localparam logic [11:0] REG_UNCORR_COUNT = 12'h080;
   localparam logic [11:0] REG_CONFLICT_COUNT = 12'h0C0;
@@ -152,6 +153,7 @@ package xru_model_pkg;
     logic [7:0] derr_syndrome;
     logic [15:0] derr_offset;
     bit derr_offset_known;
+    logic [15:0] derr_lanes;
 
     // reset tracking
     bit started;
@@ -255,6 +257,7 @@ package xru_model_pkg;
       derr_syndrome = '0;
       derr_offset = '0;
       derr_offset_known = 1;
+      derr_lanes = '0;
       in_phase = 0;
       in_repeat = 0;
       phase_start = -1;
@@ -337,6 +340,7 @@ package xru_model_pkg;
             if (word.corrected) corr_count[lane] = saturate(corr_count[lane]);
             if (word.uncorrectable) begin
               uncorr_count[lane] = saturate(uncorr_count[lane]);
+              derr_lanes[lane] = 1'b1;
               irq_status[IRQ_UNCORRECTABLE] = 1'b1;
               error_seen = 1;
               if (!derr_valid) begin
@@ -517,6 +521,7 @@ package xru_model_pkg;
       if (offset == REG_NOT_REPLAYABLE_COUNT) return not_replayable_count;
       if (offset == REG_DERR_INFO) return {derr_valid, 11'h0, derr_lane, 8'h0, derr_syndrome};
       if (offset == REG_DERR_OFFSET) return {16'h0, derr_offset};
+      if (offset == REG_DERR_LANES) return {16'h0, derr_lanes};
       if (offset >= REG_CORR_COUNT && offset < REG_CORR_COUNT + 64) return corr_count[(offset - REG_CORR_COUNT) >> 2];
       if (offset >= REG_UNCORR_COUNT && offset < REG_UNCORR_COUNT + 64) return uncorr_count[(offset - REG_UNCORR_COUNT) >> 2];
       if (offset >= REG_CONFLICT_COUNT && offset < REG_CONFLICT_COUNT + 64) return conflict_count[(offset - REG_CONFLICT_COUNT) >> 2];
@@ -531,6 +536,7 @@ package xru_model_pkg;
       if (offset == REG_LANE_EN) lane_en = (lane_en & ~mask[15:0]) | (data[15:0] & mask[15:0]);
       if (offset == REG_IRQ_ENABLE) irq_enable = (irq_enable & ~mask[4:0]) | (data[4:0] & mask[4:0]);
       if (offset == REG_IRQ_STATUS) irq_status = irq_status & ~(data[4:0] & mask[4:0]);
+      if (offset == REG_DERR_LANES) derr_lanes = derr_lanes & ~(data[15:0] & mask[15:0]);
       if (offset == REG_REPLAY_COUNT) replay_count = '0;
       if (offset == REG_ABORT_COUNT) abort_count = '0;
       if (offset == REG_NOT_REPLAYABLE_COUNT) not_replayable_count = '0;

@@ -404,20 +404,31 @@ module xru_tb;
   task automatic serve_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                              output int accepted);
     int waited;
+    bit address_taken;
+    bit data_taken;
     master_awaddr = address;
     master_wdata = data;
     master_wstrb = strobe;
     master_awvalid = 1'b1;
     master_wvalid = 1'b1;
     accepted = -1;
+    address_taken = 0;
+    data_taken = 0;
     waited = 0;
+
+    // The slave may take the two beats at different edges, so each valid
+    // falls at its own handshake.
     forever begin
       axi_wait_edge();
-      if (axi_awvalid === 1'b1 && axi_wvalid === 1'b1) begin
-        if (sample_awready !== sample_wready)
-          mismatch($sformatf("write address and data to %h accepted apart", address));
-        if (sample_awready === 1'b1 && sample_wready === 1'b1) break;
+      if (axi_awvalid === 1'b1 && sample_awready === 1'b1) begin
+        address_taken = 1;
+        master_awvalid = 1'b0;
       end
+      if (axi_wvalid === 1'b1 && sample_wready === 1'b1) begin
+        data_taken = 1;
+        master_wvalid = 1'b0;
+      end
+      if (address_taken && data_taken) break;
       waited++;
       if (waited > 60) begin
         if (!axi_tolerant) mismatch($sformatf("write to %h not accepted", address));
@@ -431,8 +442,6 @@ module xru_tb;
     write_pending_address = address;
     write_pending_data = data;
     write_pending_strobe = strobe;
-    master_awvalid = 1'b0;
-    master_wvalid = 1'b0;
     waited = 0;
     forever begin
       axi_wait_edge();
@@ -566,15 +575,31 @@ module xru_tb;
       6: return REG_NOT_REPLAYABLE_COUNT;
       7: return REG_DERR_INFO;
       8: return REG_DERR_OFFSET;
-      default: return REG_CORR_COUNT + 12'(4 * (index - 9));
+      9: return REG_DERR_LANES;
+      default: return REG_CORR_COUNT + 12'(4 * (index - 10));
     endcase
   endfunction
 
   task automatic check_all_registers();
     int count;
-    count = 9 + 3 * lane_count;
+    count = 10 + 3 * lane_count;
     for (int index = 0; index < count; index++) check_register(listed_register(index));
     check_irq();
+  endtask
+
+  // a register against a value written out, and the model against the same value
+  task automatic check_written(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    logic [31:0] modelled;
+    int accepted;
+    axi_read(address, data, modelled, accepted);
+    if (accepted < 0) return;
+    expect_value(data, value, what);
+    expect_value(modelled, value, {what, " in the model"});
+  endtask
+
+  task automatic check_lanes(logic [15:0] lanes, string what);
+    check_written(REG_DERR_LANES, {16'h0, lanes}, what);
   endtask
 
   // axi_irq follows the status within two axi_clk cycles
@@ -1168,6 +1193,7 @@ module xru_tb;
     end
     idle_tiles();
     tick(12);
+    check_lanes(16'h0000, "DERR_LANES after corrected and clean words");
 
     // first double error, on two lanes in one cycle
     idle_tiles();
@@ -1187,6 +1213,32 @@ module xru_tb;
     check_register(REG_DERR_INFO);
     check_register(REG_DERR_OFFSET);
     expect_value(32'(model.derr_lane), 4, "model DERR lane");
+    check_lanes(16'h0890, "DERR_LANES after double errors on lanes 4, 7 and 11 in one cycle");
+
+    // each lane alone, beside a corrected word and a conflicting take
+    write_register(REG_DERR_LANES, 32'h0000FFFF);
+    check_lanes(16'h0000, "DERR_LANES after a write of FFFF");
+    for (int lane = 0; lane < lane_count; lane++) begin
+      int bus;
+      bus = (lane + 5) % LANES;
+      idle_tiles();
+      fresh_buses();
+      stim_flip[72 * bus + 2] = 1'b1;
+      stim_flip[72 * bus + 67] = 1'b1;
+      stim_flip[72 * ((bus + 1) % LANES) + 9] = 1'b1;
+      tick();
+      idle_tiles();
+      take(lane, bus, 0);
+      take((lane + 1) % LANES, (bus + 1) % LANES, 0);
+      take((lane + 2) % LANES, bus, ALIGN_DEPTH);
+      tick();
+      idle_tiles();
+      tick(10);
+      check_lanes(16'(1 << lane), $sformatf("DERR_LANES after a double error on lane %0d alone", lane));
+      check_register(REG_UNCORR_COUNT + 12'(4 * lane));
+      write_register(REG_DERR_LANES, 32'(1 << lane));
+    end
+    check_lanes(16'h0000, "DERR_LANES after each bit was written alone");
 
     // later errors leave the capture alone until it is cleared
     for (int step = 0; step < 100; step++) begin
@@ -1228,6 +1280,39 @@ module xru_tb;
     check_register(REG_DERR_INFO);
     check_register(REG_DERR_OFFSET);
 
+    // DERR_OFFSET where the take offset's low five bits borrow from the
+    // upper bits: an uncorrectable word taken at offsets 28 to 31 modulo 32
+    // (hold 0) leaves the receive stage in the first cycles of the next
+    // 32-cycle block, where the offset's upper bits come from the count less
+    // one. One capture on each partition, each offset of the four in turn.
+    for (int part = 0; 2 * part < lane_count; part++) begin
+      int lane;
+      int target;
+      lane = 2 * part + part % 2;
+      target = 28 + part % 4;
+      write_register(REG_DERR_INFO, 32'h0);
+      tick(4);
+      check_register(REG_DERR_INFO);
+      idle_tiles();
+      // stimulus set now acts in the next core cycle: the word goes on the
+      // bus one cycle ahead of its take
+      while ((cycle + 2 - model.phase_start) % 32 != target) tick();
+      fresh_buses();
+      stim_flip[72 * lane + (3 + part) % 72] = 1'b1;
+      stim_flip[72 * lane + (40 + part) % 72] = 1'b1;
+      tick();
+      idle_tiles();
+      take(lane, lane, 0);
+      tick();
+      idle_tiles();
+      tick(12);
+      expect_value(32'(model.derr_lane), 32'(lane), "model DERR lane of the borrow capture");
+      expect_value(32'(model.derr_offset % 32), 32'(target), "model DERR offset modulo 32 of the borrow capture");
+      expect_bit(model.derr_offset_known, 1'b1, "model DERR offset known for the borrow capture");
+      check_register(REG_DERR_INFO);
+      check_register(REG_DERR_OFFSET);
+    end
+
     // random patterns of up to four flips
     for (int step = 0; step < 60; step++) begin
       idle_tiles();
@@ -1253,6 +1338,137 @@ module xru_tb;
   endtask
 
   // register file over AXI
+  // A write whose address and data beats come apart, watched at every
+  // axi_clk edge. The second beat goes up gap edges after the first one is
+  // taken. With hold above 0, bready stays 0 for hold edges of a waiting
+  // bvalid while the beats of a second write wait on both channels.
+  task automatic split_write(logic [11:0] address, logic [31:0] data, bit data_first, int gap, int hold,
+                             logic [11:0] next_address, logic [31:0] next_data);
+    int writes;
+    int answered;
+    int first_taken;
+    int held_edges;
+    int quiet;
+    bit address_taken[2];
+    bit data_taken[2];
+    bit accepted[2];
+    bit address_handshake;
+    bit data_handshake;
+    bit response_handshake;
+    bit address_reported;
+    bit data_reported;
+    bit response_waiting;
+    string name;
+    writes = (hold > 0) ? 2 : 1;
+    answered = 0;
+    first_taken = -1;
+    held_edges = 0;
+    quiet = 0;
+    address_taken = '{0, 0};
+    data_taken = '{0, 0};
+    accepted = '{0, 0};
+    address_reported = 0;
+    data_reported = 0;
+    response_waiting = 0;
+    name = $sformatf("write to %h with its address first", address);
+    if (data_first) name = $sformatf("write to %h with its data first", address);
+
+    // first beat
+    master_bready = (hold == 0);
+    master_awaddr = address;
+    master_wdata = data;
+    master_wstrb = 4'hF;
+    if (data_first) master_wvalid = 1'b1;
+    else master_awvalid = 1'b1;
+
+    for (int edge_index = 0; edge_index < 100 && quiet < 4; edge_index++) begin
+      int address_write;
+      int data_write;
+      int pending;
+      axi_wait_edge();
+      address_handshake = axi_awvalid === 1'b1 && sample_awready === 1'b1;
+      data_handshake = axi_wvalid === 1'b1 && sample_wready === 1'b1;
+      response_handshake = sample_bvalid === 1'b1 && axi_bready === 1'b1;
+      address_write = address_taken[0] ? 1 : 0;
+      data_write = data_taken[0] ? 1 : 0;
+      pending = int'(accepted[0]) + int'(accepted[1]) - answered;
+
+      // A beat that is held blocks its channel until the write is answered.
+      // A beat taken at the edge of the answer is allowed.
+      if (!response_handshake && !address_reported && sample_awready === 1'b1
+          && ((address_taken[0] && answered == 0) || (address_taken[1] && answered == 1))) begin
+        if (address_handshake) mismatch($sformatf("%s: a second address beat taken while one is held", name));
+        else mismatch($sformatf("%s: awready 1 while an address beat is held", name));
+        address_reported = 1;
+      end
+      if (!response_handshake && !data_reported && sample_wready === 1'b1
+          && ((data_taken[0] && answered == 0) || (data_taken[1] && answered == 1))) begin
+        if (data_handshake) mismatch($sformatf("%s: a second data beat taken while one is held", name));
+        else mismatch($sformatf("%s: wready 1 while a data beat is held", name));
+        data_reported = 1;
+      end
+
+      // exactly one response per write, after its acceptance, held until bready
+      if (sample_bvalid === 1'b1 && pending == 0)
+        mismatch($sformatf("%s: axi_bvalid with no accepted write waiting for it", name));
+      if (response_waiting && sample_bvalid !== 1'b1 && pending > 0)
+        mismatch($sformatf("%s: axi_bvalid fell before bready", name));
+      response_waiting = sample_bvalid === 1'b1 && !response_handshake;
+      if (response_handshake && pending > 0) begin
+        answered++;
+        if (sample_bresp !== 2'b00) mismatch($sformatf("%s: write response %b", name, sample_bresp));
+      end
+
+      // beats taken
+      if (address_handshake) begin
+        address_taken[address_write] = 1;
+        master_awvalid = 1'b0;
+      end
+      if (data_handshake) begin
+        data_taken[data_write] = 1;
+        master_wvalid = 1'b0;
+      end
+      if (first_taken < 0 && (address_taken[0] || data_taken[0])) first_taken = edge_index;
+      for (int write = 0; write < writes; write++) begin
+        if (!accepted[write] && address_taken[write] && data_taken[write]) begin
+          accepted[write] = 1;
+          write_pending = 1;
+          write_pending_address = (write == 0) ? address : next_address;
+          write_pending_data = (write == 0) ? data : next_data;
+          write_pending_strobe = 4'hF;
+          $display("NOTE %s: write %0d accepted at cycle %0d", name, write, cycle);
+        end
+      end
+
+      // second beat, gap edges after the first
+      if (first_taken >= 0 && edge_index == first_taken + gap) begin
+        if (data_first) master_awvalid = 1'b1;
+        else master_wvalid = 1'b1;
+      end
+
+      // the next write waits on both channels from the edge after the acceptance
+      if (writes == 2 && accepted[0] && !address_taken[1] && !data_taken[1] && master_awvalid !== 1'b1
+          && master_wvalid !== 1'b1 && answered == 0) begin
+        master_awaddr = next_address;
+        master_wdata = next_data;
+        master_awvalid = 1'b1;
+        master_wvalid = 1'b1;
+      end
+
+      // bready after hold edges of a waiting response
+      if (sample_bvalid === 1'b1 && !response_handshake) held_edges++;
+      if (held_edges >= hold) master_bready = 1'b1;
+      if (answered == writes) quiet++;
+    end
+
+    if (answered < writes)
+      mismatch($sformatf("%s: %0d of %0d writes answered (address beats %b%b, data beats %b%b taken)", name,
+                         answered, writes, address_taken[0], address_taken[1], data_taken[0], data_taken[1]));
+    master_awvalid = 1'b0;
+    master_wvalid = 1'b0;
+    master_bready = 1'b1;
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] count_before;
@@ -1271,6 +1487,8 @@ module xru_tb;
     expect_value(data, 32'h0000FFFF, "LANE_EN after reset");
     read_register(REG_IRQ_ENABLE, data);
     expect_value(data, 32'h00000001, "IRQ_ENABLE after reset");
+    read_register(REG_DERR_LANES, data);
+    expect_value(data, 32'h00000000, "DERR_LANES after reset");
     check_all_registers();
 
     // core reset in mid-phase, then an abort
@@ -1303,7 +1521,7 @@ module xru_tb;
       logic [11:0] offset;
       case (i)
         0: offset = 12'h01C;
-        1: offset = 12'h028;
+        1: offset = 12'h02C;
         2: offset = 12'h03C;
         3: offset = 12'h100;
         4: offset = 12'h104;
@@ -1427,6 +1645,63 @@ module xru_tb;
     write_register(REG_IRQ_STATUS, 32'h1F);
     check_irq();
 
+    // DERR_LANES set by every lane in one cycle
+    stim_start = 1'b1;
+    idle_tiles();
+    fresh_buses();
+    for (int bus = 0; bus < lane_count; bus++) begin
+      stim_flip[72 * bus + bus] = 1'b1;
+      stim_flip[72 * bus + 40 + bus] = 1'b1;
+    end
+    tick();
+    idle_tiles();
+    for (int lane = 0; lane < lane_count; lane++) take(lane, (lane + 3) % LANES, 0);
+    tick();
+    idle_tiles();
+    stim_end = 1'b1;
+    wait_done(request, ok);
+    expect_bit(request, 1'b1, "phase with a double error on every lane, sync_replay_req");
+    stim_abort = 1'b1;
+    tick(4);
+    check_lanes(16'hFFFF, "DERR_LANES after a double error on every lane in one cycle");
+
+    // DERR_LANES clears a bit only for a 1 in the data under a set byte strobe
+    write_register(REG_DERR_LANES, 32'hFFFFFFFF, 4'b0000);
+    check_lanes(16'hFFFF, "DERR_LANES after FFFFFFFF with no strobe");
+    write_register(REG_DERR_LANES, 32'h00000000);
+    check_lanes(16'hFFFF, "DERR_LANES after 00000000");
+    write_register(REG_DERR_LANES, 32'hFFFFFFFF, 4'b1100);
+    check_lanes(16'hFFFF, "DERR_LANES after FFFFFFFF with the strobes of bytes 3 and 2");
+    write_register(REG_DERR_LANES, 32'h00003CA5, 4'b0001);
+    check_lanes(16'hFF5A, "DERR_LANES after 00003CA5 with the strobe of byte 0");
+    write_register(REG_DERR_LANES, 32'h0000C3FF, 4'b0010);
+    check_lanes(16'h3C5A, "DERR_LANES after 0000C3FF with the strobe of byte 1");
+
+    // writes to other offsets, its neighbours and aliases, leave it alone
+    write_register(12'h02C, 32'hFFFFFFFF);
+    write_register(12'h428, 32'hFFFFFFFF);
+    write_register(12'h828, 32'hFFFFFFFF);
+    write_register(12'hC28, 32'hFFFFFFFF);
+    write_register(REG_CORR_COUNT + 40, 32'hFFFFFFFF);
+    write_register(REG_UNCORR_COUNT + 40, 32'hFFFFFFFF);
+    write_register(REG_CONFLICT_COUNT + 40, 32'hFFFFFFFF);
+    write_register(REG_DERR_OFFSET, 32'hFFFFFFFF);
+    write_register(REG_DERR_INFO, 32'hFFFFFFFF);
+    write_register(REG_IRQ_STATUS, 32'hFFFFFFFF);
+    check_register(12'h02C);
+    check_register(12'h428);
+    check_register(12'h828);
+    check_register(12'hC28);
+    check_lanes(16'h3C5A, "DERR_LANES after writes to other offsets");
+
+    // address bits 1:0 ignored, then every bit cleared
+    write_register(REG_DERR_LANES | 12'h3, 32'h00000002);
+    check_register(REG_DERR_LANES | 12'h2);
+    check_lanes(16'h3C58, "DERR_LANES after 00000002 at offset 02B");
+    write_register(REG_DERR_LANES, 32'h0000FFFF);
+    check_lanes(16'h0000, "DERR_LANES after 0000FFFF");
+    check_all_registers();
+
     // a read and a write of one register accepted at one edge
     write_register(REG_LANE_EN, 32'h0000FFFF);
     fork
@@ -1446,6 +1721,23 @@ module xru_tb;
     join
     if (write_edge == read_edge) expect_value(data, count_before, "CORR_COUNT[15] read at the edge of its clear");
     else if (data !== modelled) mismatch($sformatf("CORR_COUNT[15] read %h, expected %h", data, modelled));
+    check_all_registers();
+
+    // address and data beats apart, in either order
+    split_write(REG_IRQ_ENABLE, 32'h0000000D, 1, 2, 0, 12'h0, 32'h0);
+    check_written(REG_IRQ_ENABLE, 32'h0000000D, "IRQ_ENABLE after a write with its data beat first");
+    split_write(REG_IRQ_ENABLE, 32'h00000012, 0, 2, 0, 12'h0, 32'h0);
+    check_written(REG_IRQ_ENABLE, 32'h00000012, "IRQ_ENABLE after a write with its address beat first");
+
+    // the same with the response held off and the next write waiting behind it
+    split_write(REG_IRQ_ENABLE, 32'h00000007, 1, 2, 6, REG_LANE_EN, 32'h0000C3A5);
+    check_written(REG_IRQ_ENABLE, 32'h00000007, "IRQ_ENABLE after a write with its data beat first and bready 0");
+    check_written(REG_LANE_EN, 32'h0000C3A5, "LANE_EN written while the response before it waited");
+    split_write(REG_LANE_EN, 32'h00001234, 0, 2, 6, REG_IRQ_ENABLE, 32'h00000019);
+    check_written(REG_LANE_EN, 32'h00001234, "LANE_EN after a write with its address beat first and bready 0");
+    check_written(REG_IRQ_ENABLE, 32'h00000019, "IRQ_ENABLE written while the response before it waited");
+    write_register(REG_LANE_EN, 32'h0000FFFF);
+    write_register(REG_IRQ_ENABLE, 32'h00000001);
     check_all_registers();
   endtask
 
@@ -1553,6 +1845,42 @@ module xru_tb;
     end
   endtask
 
+  // A clear of three DERR_LANES bits meets an event on one of them. The clear
+  // acts first, so the event's bit stays set from the clear's cycle on, and
+  // the other two bits clear.
+  task automatic lanes_clear_race(int lane, int second, int third, int delay);
+    logic [31:0] data;
+    logic [31:0] bits;
+    int accepted;
+    int start;
+    int delivery;
+    bits = (32'h1 << lane) | (32'h1 << second) | (32'h1 << third);
+    for (int offset = -2; offset <= 2; offset++) begin
+      write_register(REG_DERR_LANES, 32'h0000FFFF);
+      tick(4);
+      start = next_axi_cycle(32);
+      fork
+        deliver(lane, start - 12, 2);
+        deliver(second, start - 12, 2);
+        deliver(third, start - 12, 2);
+      join
+      delivery = start + 3 + offset - delay;
+      fork
+        deliver(lane, delivery, 2);
+        begin
+          wait_for_cycle(start);
+          axi_write(REG_DERR_LANES, bits, 4'hF, accepted);
+        end
+      join
+      if (accepted != start + 2) mismatch($sformatf("write accepted in cycle %0d, planned %0d", accepted, start + 2));
+      tick(16);
+      read_register(REG_DERR_LANES, data);
+      expect_value(data, (delivery + delay >= accepted + 1) ? 32'h1 << lane : 32'h0,
+                   $sformatf("DERR_LANES after a clear acting in cycle %0d and an event in cycle %0d", accepted + 1,
+                             delivery + delay));
+    end
+  endtask
+
   // events against clears in the timed 2:1 crossing
   task automatic test_crossing();
     int delay;
@@ -1567,12 +1895,21 @@ module xru_tb;
     event_delay(REG_DERR_INFO, 32'h0, 32'h80000000, 9, 2, delay);
     clear_race(REG_DERR_INFO, 32'h0, 32'h80000000, 9, 2, delay);
 
+    // DERR_LANES takes its event in the cycle in which UNCORR_COUNT does,
+    // one cycle after the delivery
+    event_delay(REG_UNCORR_COUNT + 56, 32'h0, 32'hFFFFFFFF, 14, 2, delay);
+    expect_value(32'(delay), 1, "cycles from a delivery to its UNCORR_COUNT event");
+    event_delay(REG_DERR_LANES, 32'h0000FFFF, 32'h00004000, 14, 2, delay);
+    expect_value(32'(delay), 1, "cycles from a delivery to its DERR_LANES event");
+    lanes_clear_race(14, 9, 1, delay);
+
     // every counter back to the model's count
     write_register(REG_CORR_COUNT + 8, 32'h0);
     write_register(REG_UNCORR_COUNT + 20, 32'h0);
     write_register(REG_UNCORR_COUNT + 36, 32'h0);
     write_register(REG_IRQ_STATUS, 32'h1F);
     write_register(REG_DERR_INFO, 32'h0);
+    write_register(REG_DERR_LANES, 32'h0000FFFF);
     tick(8);
 
     // uncorrectable words on two lanes in one cycle, on both axi_clk phases
@@ -1587,7 +1924,9 @@ module xru_tb;
       check_register(REG_DERR_INFO);
       check_register(REG_DERR_OFFSET);
       expect_value(32'(model.derr_lane), 6, "model DERR lane");
+      check_lanes(16'h2040, $sformatf("DERR_LANES after lanes 6 and 13 in cycle %0d", at_cycle));
       write_register(REG_DERR_INFO, 32'h0);
+      write_register(REG_DERR_LANES, 32'h0000FFFF);
       tick(4);
     end
     stim_end = 1'b1;
@@ -1634,6 +1973,9 @@ module xru_tb;
   task automatic test_reset_core();
     logic request;
     logic ok;
+    logic [31:0] data;
+    logic [31:0] modelled;
+    int accepted;
     int reset_cycle;
     reset_all();
     stim_loop = 1'b1;
@@ -1657,6 +1999,39 @@ module xru_tb;
     expect_bit(ok, 1'b0, "sync_replay_ok after a core reset in mid-phase");
     stim_abort = 1'b1;
     tick(4);
+
+    // DERR_LANES set by double errors on bus 5 in mid-traffic, then a core
+    // reset under traffic, with a read of it waiting as the reset ends
+    stim_start = 1'b1;
+    reset_cycle = cycle + 71;
+    fork
+      traffic(120, 70, 10);
+      begin
+        tick(10);
+        stim_flip[72 * 5 + 3] = 1'b1;
+        stim_flip[72 * 5 + 40] = 1'b1;
+        tick(30);
+        stim_flip = '0;
+        tick(16);
+        check_lanes(16'hFFFF, "DERR_LANES in mid-traffic before a core reset");
+        wait_for_cycle(reset_cycle + 5);
+        axi_read(REG_DERR_LANES, data, modelled, accepted);
+        $display("NOTE DERR_LANES read accepted in cycle %0d, core_rst_n rose in cycle %0d", accepted,
+                 reset_cycle + 10);
+        if (accepted < 0 || accepted > reset_cycle + 18)
+          mismatch($sformatf("DERR_LANES read accepted in cycle %0d, core_rst_n rose in cycle %0d", accepted,
+                             reset_cycle + 10));
+        expect_value(data, 32'h0, "DERR_LANES read as the core reset ends");
+        expect_value(modelled, 32'h0, "DERR_LANES in the model as the core reset ends");
+      end
+    join
+    stim_end = 1'b1;
+    wait_done(request, ok);
+    expect_bit(request, 1'b1, "sync_replay_req after a core reset in mid-traffic");
+    expect_bit(ok, 1'b0, "sync_replay_ok after a core reset in mid-traffic");
+    stim_abort = 1'b1;
+    tick(4);
+    check_lanes(16'h0000, "DERR_LANES after a core reset in mid-traffic");
 
     // reset between phases, with an AXI read waiting at its end
     reset_rise = -1;
@@ -1896,12 +2271,21 @@ module xru_tb;
     stim_abort = 1'b1;
     tick(2);
 
-    // AXI alone
+    // AXI alone, with a DERR_LANES bit set before it
+    stim_start = 1'b1;
+    deliver(10, cycle + 10, 2);
+    tick(4);
+    stim_end = 1'b1;
+    wait_done(request, ok);
+    stim_abort = 1'b1;
+    tick(2);
+    check_lanes(16'h0400, "DERR_LANES before axi_rst_n");
     while (axi_before_edge) tick();
     stim_axi_rst_n = 1'b0;
     tick(8);
     stim_axi_rst_n = 1'b1;
     check_all_registers();
+    check_lanes(16'h0400, "DERR_LANES after axi_rst_n alone");
 
     // core reset starting in each core cycle of an AXI write and read crossing
     for (int offset = -1; offset <= 2; offset++) begin
@@ -2074,10 +2458,58 @@ module xru_tb;
     model.bist_stopped();
   endtask
 
+  // A capture that shows DONE 1 must show the FAIL of the finished test,
+  // even while the status is on its way through the synchronizer.
+  task automatic expect_status_race(logic [18:0] fields, logic [7:0] fail, string what);
+    $display("NOTE %s: BUSY %b DONE %b FAIL %h", what, fields[9], fields[10], fields[18:11]);
+    if (fields[8:0] !== {tdr_mask, tdr_start})
+      mismatch($sformatf("%s: START %b MASK %h, expected %b %h", what, fields[0], fields[8:1], tdr_start, tdr_mask));
+    if (fields[10] === 1'b0) return;
+    if (fields[10] !== 1'b1 || fields[18:11] !== fail)
+      mismatch($sformatf("%s: DONE %b with FAIL %h, expected DONE 0 or FAIL %h", what, fields[10], fields[18:11],
+                         fail));
+  endtask
+
+  // status read back straight after a start, with the last test's FAIL set
+  task automatic bist_restart(logic [7:0] fail);
+    logic [18:0] fields;
+    int started;
+    tdr_write(1'b0, 8'hFF, fields);
+    tdr_write(1'b1, 8'hFF, fields);
+    model.bist_started();
+    started = cycle;
+    wait_for_cycle(started + 4600);
+    for (int poll = 0; poll < 8; poll++) begin
+      tdr_read(fields);
+      if (fields[10] === 1'b1) break;
+    end
+    expect_tdr(fields, 1'b1, 8'hFF, 1'b0, 1'b1, fail, "end of a test with MASK FF before a restart");
+    model.bist_stopped();
+
+    // The read follows the write with no tck cycle between, so Update-DR is
+    // at rise U, Select-DR-Scan at U+1 and Capture-DR at U+2.
+    tdr_write(1'b0, 8'hFF, fields);
+    tdr_write(1'b1, 8'hFF, fields);
+    model.bist_started();
+    started = cycle;
+    tdr_read(fields);
+    expect_status_race(fields, fail, "capture two tck cycles after a start");
+
+    tick(2000);
+    tdr_read(fields);
+    if (fields[10:9] !== 2'b01)
+      mismatch($sformatf("BUSY %b DONE %b while the test started before that capture runs", fields[9], fields[10]));
+    wait_for_cycle(started + BIST_CYCLES + 200);
+    tdr_read(fields);
+    expect_tdr(fields, 1'b1, 8'hFF, 1'b0, 1'b1, fail, "end of the test started before that capture");
+    model.bist_stopped();
+  endtask
+
   // memory BIST with one faulty SRAM, inside a phase long enough to saturate DERR_OFFSET
   task automatic test_bist_fault();
     logic request;
     logic ok;
+    logic [18:0] fields;
     int faulty;
     logic [7:0] fault;
     logic [7:0] alone;
@@ -2093,6 +2525,7 @@ module xru_tb;
     bist_check(8'hFF, fault, 1);
     bist_check(~alone, 8'h00, 0);
     bist_check(alone, fault, 0);
+    bist_restart(fault);
 
     // a double error taken after the phase cycle count has stopped
     wait_for_cycle(model.phase_start + 32'h10030);
@@ -2107,6 +2540,19 @@ module xru_tb;
     expect_bit(ok, 1'b0, "long phase overlapping BIST, sync_replay_ok");
     stim_abort = 1'b1;
     tick(4);
+    check_all_registers();
+
+    // status read back straight after a core reset of minimum length
+    tdr_read(fields);
+    expect_tdr(fields, 1'b1, 8'hFF, 1'b0, 1'b1, fault, "before a core reset");
+    // The scan starts as the reset ends, so its capture falls one or two tck
+    // rises after the status changed, while the synchronizer still holds the old one.
+    core_reset(8);
+    tdr_read(fields);
+    expect_status_race(fields, fault, "capture straight after a core reset");
+    tick(300);
+    tdr_read(fields);
+    expect_tdr(fields, 1'b1, 8'hFF, 1'b0, 1'b0, 8'h00, "after a core reset that followed a finished test");
     check_all_registers();
   endtask
 
