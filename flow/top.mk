@@ -24,7 +24,7 @@ TOP_BIST_SDC := constraints/xru_top_bist.sdc
 TOP_SETTINGS := flow/top_settings.tcl flow/common.tcl
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-tap top-scan top-place top-picture top-congestion top-early top-check-floorplan \
-    top-cts top-global-route top-route top-eco top-final top-gds top-route-picture top-signoff top-clean
+    top-cts top-global-route top-route top-eco top-hold top-final top-gds top-route-picture top-signoff top-clean
 top-synth: $(T)/synth/netlist.v
 top-floorplan: $(T)/floorplan/floorplan.odb
 top-pins: $(T)/pins/pins.odb
@@ -40,6 +40,7 @@ top-cts: $(T)/cts/cts.odb
 top-global-route: $(T)/global_route/global_route.odb
 top-route: $(T)/route/route.odb
 top-eco: $(T)/eco/eco.odb
+top-hold: $(T)/hold/hold.odb
 top-final: $(T)/final/report/figures.txt top-gds
 top-gds: $(T)/final/$(TOP).gds
 top-route-picture: $(T)/$(TOP)_routed.png
@@ -186,9 +187,17 @@ $(T)/eco/eco.odb: $(T)/eco/inputs.sha
 	$(call layout,flow/top_eco.tcl,$(T)/eco/eco.log)
 	@grep "^eco:" $(T)/eco/eco.log
 
+# hold repair on the extracted routes at FF
+$(T)/hold/inputs.sha: $(T)/eco/eco.odb FORCE
+	$(call stamp,$@,$(T)/eco/eco.odb $(T)/route/route.spef $(T)/synth/synth.sdc $(TOP_PART_LIBS) flow/top_hold.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+
+$(T)/hold/hold.odb: $(T)/hold/inputs.sha
+	$(call layout,flow/top_hold.tcl,$(T)/hold/hold.log)
+	@grep "^hold: [^u]" $(T)/hold/hold.log
+
 # fill, DEF, netlist, parasitics and route checks
-$(T)/final/inputs.sha: $(T)/eco/eco.odb FORCE
-	$(call stamp,$@,$(T)/eco/eco.odb flow/top_final.tcl flow/final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
+$(T)/final/inputs.sha: $(T)/hold/hold.odb FORCE
+	$(call stamp,$@,$(T)/hold/hold.odb flow/top_final.tcl flow/final.tcl $(TOP_SETTINGS),$(LAYOUT_VERSION))
 
 $(T)/final/report/layout.txt: $(T)/final/inputs.sha
 	$(call layout,flow/top_final.tcl,$(T)/final/final.log)

@@ -3,5 +3,5 @@
 source [file dirname [info script]]/top_settings.tcl
 
 read_views
-read_db $build/eco/eco.odb
+read_db $build/hold/hold.odb
 source [file dirname [info script]]/final.tcl

@@ -76,12 +76,42 @@ fence west_end [list $core_west [expr {$middle - 10}] [expr {$west_end - 2}] [ex
 # their loads' places and the east and west pins their order.
 global_placement -skip_io -density $place_density
 
+# core reset
+# The reset's last stage drives the partitions and every register of the top.
+# The placer left the gates between it and the partitions' reset pins among
+# their loads near the east end, so the reset reached the west end's
+# registers out and back, about 800 um. After the placement those gates go to
+# the stage, and repair builds the reset's tree from there.
+proc reset_path {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::part_master} continue
+        set net [[$inst findITerm core_rst_n] getNet]
+        while 1 {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { error "place: [$inst getName] has an undriven reset" }
+            if {[[$driver getMaster] isSequential]} break
+            dict set gates [$driver getName] $driver
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    list $driver [dict values $gates]
+}
+set reset_stage [lindex [reset_path] 0]
+set reset_nets [lmap iterm [$reset_stage getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$iterm getNet] getName
+}]
+
 # long nets of high fanout
 # A net with more than 64 loads spread over more than half the unit (such
-# as the BIST select, which reaches the collar muxes at all four SRAM pairs)
-# gets one buffer for the loads of each partition column, at their centre,
-# so that repair builds short trees behind one trunk instead of one chain
-# along the spine. Repair would take these buffers out again, so they are
+# as the BIST select, which reaches the collar muxes at all four SRAM pairs),
+# other than the reset stage's, gets one buffer for the loads of each
+# partition column, at their centre, so that repair builds short trees behind
+# one trunk instead of one chain along the spine. Repair would take these buffers out again, so they are
 # kept from it.
 set column_centres {}
 foreach inst [$block getInsts] {
@@ -94,6 +124,7 @@ set buffer_master [[ord::get_db] findMaster $column_buffer]
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 65} continue
+    if {[$net getName] in $reset_nets} continue
     set loads {}
     set clocked 0
     foreach iterm [$net getITerms] {
@@ -260,12 +291,17 @@ place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers \
 global_placement -timing_driven -routability_driven -density $place_density
 dict for {name spot} $spots { [$block findInst $name] setLocation {*}$spot }
 
+# core reset gates to the stage
+lassign [reset_path] reset_stage reset_gates
+foreach gate $reset_gates { $gate setLocation {*}[$reset_stage getLocation] }
+puts "place: [llength $reset_gates] gates of the core reset moved to [$reset_stage getName]"
+
 # collar fail bits
-# Each collar's sticky fail bit and the gates ahead of it were placed at the
-# west end beside the TDR, which captures it, about 560 um from the comparator
-# that sets it, and the compare path then missed the core period. The TDR's
-# capture has a whole core period without clock latency, so the fail bit and
-# its input gates go back to the centre of the collar's other registers.
+# Each collar's sticky fail bit and the gates ahead of it follow their load,
+# the BIST controller's status in the middle of the spine, up to 300 um from
+# the comparator that sets it. The compare path is the tighter one, so the
+# fail bit and its input gates go back to the centre of the collar's other
+# registers, and the long wire falls into the path to the status.
 proc fail_cone {iterm depth} {
     set net [$iterm getNet]
     if {$net eq "NULL" || $depth == 0} { return {} }
@@ -401,6 +437,36 @@ proc flop_output {flop} {
     return $net
 }
 
+# A hop between a strip that holds only the register file's flops and the
+# east fence crosses the unit, and repair left it as a chain of small buffers
+# that missed the core period (the scan flop's Liberty times SI in mission
+# mode too). Such a hop runs through trunk buffers at the trunks' spacing, kept
+# from repair like them.
+set relay_master [[ord::get_db] findMaster $trunk_buffer]
+set relay_spacing [expr {round($scan_relay_spacing * $dbu)}]
+set relays 0
+set relay_names {}
+proc scan_relays {source from to} {
+    lassign [$from getLocation] x1 y1
+    lassign [$to getLocation] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set count [expr {$length / $::relay_spacing}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {double($index) / ($count + 1)}]
+        set name scan_relay_$::relays
+        set buffer [odb::dbInst_create $::block $::relay_master $name]
+        set net [odb::dbNet_create $::block ${name}_output]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {round($x1 + $share * ($x2 - $x1))}] [expr {round($y1 + $share * ($y2 - $y1))}]
+        $buffer setPlacementStatus PLACED
+        lappend ::relay_names $name
+        set source $net
+        incr ::relays
+    }
+    return $source
+}
+
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # The buffers toward scan_out[i] take the top's chain in place of the
@@ -434,6 +500,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         } elseif {$previous ne ""} {
             set source [flop_output [lindex $previous 2]]
         }
+        if {$previous ne ""} { set source [scan_relays $source [lindex $previous 2] $flop] }
         [$flop findITerm SI] connect $source
         set previous $entry
     }
@@ -441,7 +508,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach iterm $tail { $iterm connect $last }
     puts "scan: top chain $chain has [llength $segment] flops"
 }
-puts "scan: $latches lock-up latches"
+if {[llength $relay_names]} {
+    set_dont_touch [get_cells $relay_names]
+    set_dont_touch [get_nets [lmap name $relay_names { string cat $name _output }]]
+}
+puts "scan: $latches lock-up latches, $relays relay buffers on long hops"
 
 # repair and legal places
 # Case analysis holds the scan controls in mission mode, so their nets are

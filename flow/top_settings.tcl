@@ -135,6 +135,8 @@ set scan_chains 16
 set scan_clocks {core_clk axi_clk}
 set plain_flops u_tdr.*
 set lockup_master DLLx1_ASAP7_75t_R
+# a scan hop gets one trunk buffer for each this many um of its length
+set scan_relay_spacing 70.0
 
 # Case analysis holds scan_en and scan_mode in mission mode, and the timer
 # then neither estimates their nets nor reports their slew, so repair leaves
@@ -346,3 +348,10 @@ proc pin_regions {} {
     set_io_pin_constraint -pin_names [get_ports xchg_*] -region right:*
     set_io_pin_constraint -pin_names [get_ports sync_*] -region right:[expr {$middle - 10}]-[expr {$middle + 10}]
 }
+
+# routed hold repair
+# Register inputs within this margin of missing hold at FF on the extracted
+# routes get one hold buffer for each step of the shortfall.
+set hold_eco_margin 3.0
+set hold_eco_step 10.0
+set hold_eco_buffer BUFx2_ASAP7_75t_R
