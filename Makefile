@@ -2,7 +2,7 @@
 #
 # make ci        what every landing must pass
 # make model     replay protocol models (outside CI)
-# make signoff   every level from a clean checkout, ECO 1 included, then sign-off
+# make signoff   every level from a clean checkout, then sign-off
 # make handoff   the views that chip integration takes
 
 SHELL := /bin/bash
@@ -14,7 +14,6 @@ BUILD := build
 include tools/tools.mk
 include flow/part.mk
 include flow/top.mk
-include flow/eco1.mk
 include tb/bench.mk
 include murphi/model.mk
 include checks/checks.mk
@@ -25,9 +24,7 @@ SIGNOFF := signoff
 .PHONY: signoff-early-checks
 signoff-early-checks:
 	$(SIGNOFF) run signoff/xru_part.toml --only lock,design,bench --out $(BUILD)/signoff/ci_part
-	$(SIGNOFF) run signoff/xru_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top
-	$(MAKE) --no-print-directory eco1-src
-	$(SIGNOFF) run signoff/xru_top_eco1.toml --only lock,design,bench,mutants,faults -j $(THREADS) --out $(BUILD)/signoff/ci_top_eco1
+	$(SIGNOFF) run signoff/xru_top.toml --only lock,design,bench,mutants,faults -j $(THREADS) --out $(BUILD)/signoff/ci_top
 
 .PHONY: ci
 ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early top-check-floorplan
@@ -39,19 +36,11 @@ ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early to
 # sources, make top-abstract rebuilds it first, and handoff-inputs then stops
 # the target, because its GDS and DEF are not the files that the runs judged;
 # it also stops on any missing input. So every view is of the signed-off layout.
-# The unit's layout is that of ECO 1 (release 1.1). Release 1.0's views come
-# from the same targets with HANDOFF_RELEASE=1.0.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_RELEASE := 1.2
 HANDOFF_TOP_BUILD := $(BUILD)/xru_top
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/xru_top
 HANDOFF_ABSTRACT := top-abstract
-else
-HANDOFF_TOP_BUILD := $(ECO1)
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/xru_top_eco1
-HANDOFF_ABSTRACT := eco1-abstract
-endif
 HANDOFF_PART_RUN ?= $(BUILD)/signoff/xru_part
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
@@ -232,15 +221,14 @@ handoff-power:
 handoff-manifest:
 	python3 flow/handoff_manifest.py write --handoff $(HANDOFF) --part-run $(HANDOFF_PART_RUN) --top-run $(HANDOFF_TOP_RUN) \
 	  --part-stamps $(wildcard $(BUILD)/xru_part/*/inputs.sha) \
-	  --top-stamps $(wildcard $(BUILD)/xru_top/*/inputs.sha) $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(wildcard $(ECO1)/*/inputs.sha)) \
+	  --top-stamps $(wildcard $(BUILD)/xru_top/*/inputs.sha) \
 	  --tolerance $(HANDOFF_SLACK_PS) --listed-misses $(HANDOFF_LISTED_MISSES) --release $(HANDOFF_RELEASE)
 
-# Every level from a clean checkout to GDS, ECO 1 on the routed 1.0 top
-# included, then the sign-off command on the partition and on the ECO'd top
-# (one whole run at a time) and the project's own checks on the ECO'd layout.
-# The 1.0 top's own sign-off stays runnable as make top-signoff.
+# Every level from a clean checkout to GDS, then the sign-off command on the
+# partition and on the top (one whole run at a time) and the project's own
+# checks on the final layout.
 .PHONY: signoff
 signoff:
 	$(MAKE) part-signoff
-	$(MAKE) eco1-signoff
-	$(MAKE) eco1-own-checks
+	$(MAKE) top-signoff
+	$(MAKE) own-checks

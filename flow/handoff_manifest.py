@@ -178,16 +178,10 @@ def write(arguments):
     commits = {"make top-final": top_commit, "make top-abstract": top_commit, "make top-signoff": top_commit,
                "make ir-maps": top_commit, "make part-final": part_commit, "make part-abstract": part_commit,
                "make part-signoff": part_commit, "make handoff": head[:10] + (" with changes" if changed else "")}
-    # release 1.1's unit is the ECO'd layout, made by ECO 1's targets
-    if arguments.release == "1.1":
-        for old, new in (("top-final", "eco1-final"), ("top-abstract", "eco1-abstract"), ("top-signoff", "eco1-signoff")):
-            commits[f"make {new}"] = commits.pop(f"make {old}")
     rows = [("File", "Contents", "Made by", "Commit", "SHA-256 (start)")]
     for path in sorted(path for path in handoff.rglob("*") if path.is_file() and path.name != "manifest.rst"):
         name = path.relative_to(handoff).as_posix()
         text, command = describe(name)
-        if arguments.release == "1.1":
-            command = command.replace("make top-", "make eco1-")
         rows.append((f"``{name}``", text, f"``{command}``", commits[command], sha256(path)[:16]))
 
     lines = [f"Ocarina-XRU {arguments.release} hand-off views", "=" * len(f"Ocarina-XRU {arguments.release} hand-off views"), ""]
@@ -328,7 +322,7 @@ def main():
     one.add_argument("--top-stamps", nargs="+", required=True)
     one.add_argument("--tolerance", required=True)
     one.add_argument("--listed-misses", nargs="*", default=[])
-    one.add_argument("--release", default="1.1", help="1.0 for the layout of the top's own flow, 1.1 for ECO 1's")
+    one.add_argument("--release", default="1.2", help="the release that the views belong to")
     one.set_defaults(action=write)
     arguments = parser.parse_args()
     arguments.action(arguments)
