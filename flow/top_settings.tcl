@@ -352,6 +352,6 @@ proc pin_regions {} {
 # routed hold repair
 # Register inputs within this margin of missing hold at FF on the extracted
 # routes get one hold buffer for each step of the shortfall.
-set hold_eco_margin 3.0
+set hold_eco_margin 10.0
 set hold_eco_step 10.0
 set hold_eco_buffer BUFx2_ASAP7_75t_R
