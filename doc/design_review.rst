@@ -359,3 +359,49 @@ the sweep removes nothing that bits 31:16 share, and the scan splice joins two
        ``signoff/xru_top_eco1.toml`` carries the 1.0 entries with its own files.
      - ``signoff validate``; sign-off's design, bench, gatesim and rtl checks
      - closed
+
+Release 1.2 review
+------------------
+
+The changes of release 1.2 to the write slave and the BIST status crossing
+were read against the interface specification and the plan, with the RTL, by
+a reviewer who had no part in them, and driven in the reviewer's own
+simulations: 18,000 writes with random beat order, gaps, ``axi_bready`` and
+resets of both domains, and 2,400 tests with random MASK and SRAM faults and
+a core reset or a quick restart around each end. No beat was lost or
+answered twice, no ready followed a valid, and DONE 1 always came with the
+finished test's FAIL, the status bits changing at least two core cycles
+apart. ``DERR_LANES`` equals the register of ECO 1. Two faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 20 8
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 27. A synchronized START that rises in one of the two cycles between
+       BUSY falling and DONE rising starts the next test, and the finished
+       test's DONE never rises, against "DONE rises two ``core_clk`` cycles
+       after BUSY falls".
+     - minor
+     - The specification says that such a start begins the next test and
+       that the finished test's DONE and FAIL are then not shown. A test
+       program restarts only after it has seen DONE.
+     - interface specification, Test data register and memory BIST; a known
+       miss of the testbench
+     - closed
+   * - 28. A write whose beats are taken at the edge that ends cycle ``f+2``
+       of a core reset reaches the register bank while it is in reset, and
+       is answered but lost, so a port accepts a transfer while the logic
+       behind it is in reset. This is so since release 1.0, and the specification allows it ("from at
+       most four core cycles after ``core_rst_n`` falls", "may or may not
+       survive the reset").
+     - minor
+     - None in release 1.2, which changes only the two faults it mends.
+       Driving the readies from the reset pipeline's first stage would leave
+       that path about 190 ps (943 ps less the 755 ps output budget).
+     - open (README)
+     - open

@@ -387,7 +387,9 @@ few of pipeline. BUSY is 1 while it runs, and FAIL is undefined then. At the
 end DONE is set and FAIL holds one bit per SRAM, set if any read of that SRAM
 differed from the expected data. BUSY and DONE are never 1 together. DONE
 rises two ``core_clk`` cycles after BUSY falls, so a capture in between can
-show both at 0, and a test program polls DONE. DONE and FAIL stay stable until
+show both at 0, and a test program polls DONE. A start in those two cycles
+begins the next test at once, and the finished test's DONE and FAIL are then
+not shown. DONE and FAIL stay stable until
 the next test starts, which clears them. BIST takes the SRAMs from the
 partitions for its whole run, so a phase that overlaps it is not
 replayable.

@@ -440,6 +440,7 @@ twelve runs. The bench leaves out the following.
   which the specification rules out. The bench accepts it.
 * The core cycle in which a write with split beats takes effect. The bench
   reads the register back some cycles later.
+* A start in the two cycles between BUSY falling and DONE rising.
 * A capture just after a start or a core reset that shows DONE 0 is not
   judged further, and the check tells the two FAIL values apart only with
   ``+sram_stuck``, since the finished test's FAIL is otherwise 0 as well.
