@@ -21,35 +21,34 @@ and given to the same targets through these variables.
 Results
 -------
 
-The figures below come from ``make own-checks`` at the end of ``make
-signoff`` in a clean clone of commit ``a42059b``, and again, the same to the
-last digit, in a clean clone of commit ``1848930``, release 1.0, whose layout
-is the same (runs/release_1_0.rst, runs/excerpts/release_1_0_own_checks.txt).
-Every check passed.
+The figures below come from ``make own-checks`` on the layout of commit
+``14650fc``, release 1.2, after its whole sign-off runs (runs/release_1_2.rst,
+runs/excerpts/release_1_2_own_checks.txt). Every check passed. Those of
+releases 1.0 and 1.1 are in their release records.
 
 ==================  ===========================  ===============  ========
 Target              Figure                       Limit            Measured
 ==================  ===========================  ===============  ========
 check-scan-shift    scan_chain_flops, partition  every scan flop  5,725
-check-scan-shift    scan_chain_flops, unit       every scan flop  50,811
+check-scan-shift    scan_chain_flops, unit       every scan flop  50,842
 check-scan-shift    scan_broken_chains           0                0
 check-four-state    four_state_unknown_samples   0                0
 check-flat-timing   flat_setup_inside_SS_ps      0 or more        70.0
-check-flat-timing   flat_setup_crossing_SS_ps    0 or more        74.4
-check-flat-timing   flat_setup_top_SS_ps         0 or more        26.0
-check-flat-timing   flat_setup_unit_SS_ps        0 or more        26.0
+check-flat-timing   flat_setup_crossing_SS_ps    0 or more        53.6
+check-flat-timing   flat_setup_top_SS_ps         0 or more        36.8
+check-flat-timing   flat_setup_unit_SS_ps        0 or more        36.8
 check-flat-timing   flat_hold_inside_FF_ps       0 or more        6.5
-check-flat-timing   flat_hold_crossing_FF_ps     0 or more        12.4
-check-flat-timing   flat_hold_top_FF_ps          0 or more        15.3
-check-skew          clock_spine_spread_SS_ps     60 or less       18.5
-check-skew          clock_spine_spread_FF_ps     60 or less       3.8
-check-skew          clock_insertion_max_SS_ps    none             440.8
-check-skew          clock_insertion_max_FF_ps    none             287.4
+check-flat-timing   flat_hold_crossing_FF_ps     0 or more        13.1
+check-flat-timing   flat_hold_top_FF_ps          0 or more        12.6
+check-skew          clock_spine_spread_SS_ps     60 or less       27.8
+check-skew          clock_spine_spread_FF_ps     60 or less       13.3
+check-skew          clock_insertion_max_SS_ps    none             474.6
+check-skew          clock_insertion_max_FF_ps    none             306.3
 check-utilization   partition_utilization_pct    52 to 56         55.5
 check-utilization   channel_width_max_um         10 or less       8.01
 check-slvt          slvt_share_unit_pct          28 or less       0.0
-check-ir-hierarchy  ir_drop_unit_VDD_pct         3 or less        2.403
-check-ir-hierarchy  ir_drop_unit_VSS_pct         3 or less        2.451
+check-ir-hierarchy  ir_drop_unit_VDD_pct         3 or less        2.386
+check-ir-hierarchy  ir_drop_unit_VSS_pct         3 or less        2.550
 ==================  ===========================  ===============  ========
 
 The earlier routed runs failed two of these. Flat setup at SS missed by up to
@@ -79,7 +78,7 @@ For the unit, ``core_clk`` comes 100 ps after ``axi_clk`` and ``tck``, the skew
 that integration allows between clock ports in shift mode, so a chain that
 passes from ``axi_clk`` to ``core_clk`` without its lock-up latch loses a bit.
 Each partition chain is 358 flops long (chain 15 is 355), and each unit chain
-3,175 (chain 15, which also holds the 66 ``axi_clk`` flops, is 3,186).
+3,176 (chain 15, which also holds the 68 ``axi_clk`` flops, is 3,202).
 
 The cells simulate from the kit's Verilog models for the logic cells, with
 specify blocks removed. The kit's flop, latch and clock gate models take

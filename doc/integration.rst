@@ -10,11 +10,12 @@ outline, so the chip routes nothing across the unit, and the unit takes its
 supply on M8 and M9 from the bumps above it. What the unit does at its pins is
 given in the Ocarina-XRU interface specification.
 
-Release 1.1 adds one register, ``DERR_LANES`` at offset 0x028 (interface
-specification, Register file), as an ECO on the routed layout of release 1.0
-(doc/eco1.rst). Its outline, pins, clocks, port budgets and supply grid are
-those of 1.0. The pin table below, generated from the 1.1 abstract, equals
-that of 1.0, and the clock insertion of ``axi_clk`` grows by at most 1 ps.
+Release 1.2 is laid out anew from the RTL, which now holds the
+``DERR_LANES`` register of release 1.1 and mends its write slave and its BIST
+status capture. Its outline, clocks, port budgets and supply grid are those of
+1.1, but its pins and clock insertion delays come from the new layout, as the
+generated tables below give them. Release 1.1 is the signed-off release, and
+its views come from its own commit (Sign-off status below).
 
 Pins
 ----
@@ -135,19 +136,19 @@ its own 100 MHz clock. The unit has 16 chains from ``scan_in[i]`` to
 the order 0, 1, 2, 3, 7, 6, 5, 4 and then through the top's chain ``i`` to
 ``scan_out[i]``. The partition and unit chain lengths below are the scan shift
 check's figures (Own checks, section Scan shift), and the top's chains hold the
-rest, 50,811 scan flops in all.
+rest, 50,842 scan flops in all.
 
 ========================  ==============  ========
 Segment                   Chains 0 to 14  Chain 15
 ========================  ==============  ========
 each partition's chain    358             355
-top's chain               311             346
-unit chain                3,175           3,186
+top's chain               312             362
+unit chain                3,176           3,202
 ========================  ==============  ========
 
-The longest chain takes 3,186 shift cycles, about 32 us per load at 100 MHz.
+The longest chain takes 3,202 shift cycles, about 32 us per load at 100 MHz.
 
-Chain 15 holds the 66 ``axi_clk`` flops of the register file, followed by the
+Chain 15 holds the 68 ``axi_clk`` flops of the register file, followed by the
 top's last eight ``core_clk`` flops, because a chain that ended on ``axi_clk``
 would leave ``scan_out[15]`` only half a core period in mission mode. Where
 the chain passes from ``core_clk`` to ``axi_clk`` and back, it goes through a
@@ -163,7 +164,7 @@ clocks with their rising edges aligned, and the scan shift check runs the
 routed netlists with ``core_clk`` 100 ps after ``axi_clk`` and ``tck``. The
 check does not run ``core_clk`` early.
 
-The 32 ``tck`` flops of the test data register stay off the chains. The
+The 48 ``tck`` flops of the test data register stay off the chains. The
 register is itself a shift register between ``tap_tdi`` and ``tap_tdo``, and
 the chip tests it through the TAP.
 
@@ -282,16 +283,18 @@ The power views time nothing: use them for power only.
 Sign-off status
 ---------------
 
-Release 1.0 is commit ``1848930``. From a clean clone of it, ``make
-signoff`` with each level's run under the release bars gives SIGNOFF PASS at
-both levels, the partition with 28 checks and the top with 30, and the
-project's own checks pass. Setup at SS is +22.1 ps in the partition and
-+26.1 ps at the top, hold at FF +2.2 ps and +8.5 ps, in every mode. IR drop
-over the virus window is VDD 0.21% and VSS 0.19% in the partition and VDD
-1.71% and VSS 1.78% at the top, 2.40% and 2.45% for the unit at 1.25 times
-the virus power. ``make handoff`` then gathers every view above and passes
-its read-back checks, with the one listed miss on reading the activity with
-the timing views (see Reading the virus activity). The layout is that of
-commit ``a42059b``, rebuilt byte for byte. The README and the release record
-give the details and what is still open. The
-generated tables on this page come from the abstract views of that layout.
+Release 1.1 is commit ``fb4b039``, and release 1.0 is commit ``1848930``.
+From a clean clone of either, ``make signoff`` with each level's run under the
+release bars gives SIGNOFF PASS at both levels, the project's own checks pass,
+and ``make handoff`` gathers every view above and passes its read-back
+checks, with the one listed miss on reading the activity with the timing
+views (see Reading the virus activity). Their figures are in their release
+records.
+
+Release 1.2, whose layout is that of commit ``14650fc``, is not signed off.
+Its partition passes the release run, and its top passes every check of its
+whole run but the static IR drop on VSS, 1.85% against the 1.8% limit at the
+virus load (VDD 1.70%). Setup at SS is +36.9 ps and hold at FF +9.8 ps at the
+top, in every mode. Its views have not been handed off. The generated tables
+on this page come from the abstract views of that layout, and the README and
+the release record give the details and what is still open.

@@ -461,13 +461,12 @@ twelve runs. The bench leaves out the following.
   none of them conflict, and checks that none is delivered after the repeat
   starts.
 
-Release 1.1 (ECO 1)
--------------------
+The DERR_LANES register
+-----------------------
 
-The bench of release 1.1 is the frozen bench above with
-``eco/eco1_bench.patch`` applied, which make applies to a copy in
-``build/xru_top_eco1/src`` (``make eco1-bench``). The model gains
-``DERR_LANES``: bit ``n`` is set on exactly the delivery that counts in
+``DERR_LANES`` came with release 1.1, whose bench was that of 1.0 with
+``eco/eco1_bench.patch`` applied to a copy. The patch is part of the bench
+since release 1.2. The model keeps ``DERR_LANES``: bit ``n`` is set on exactly the delivery that counts in
 ``UNCORR_COUNT[n]``, a write clears ``bits & ~(data[15:0] & strobes)``, and
 a core reset clears it. Every full register comparison reads it too, so every
 run checks it. The runs stay the same twelve.
@@ -509,8 +508,8 @@ run checks it. The runs stay the same twelve.
    * - ``reset_min``
      - A bit set before an AXI reset alone is still set after it.
 
-Twenty-one changes to the new register's RTL, each made to a copy of the
-patched ``xru_regs.sv`` outside the repository, were all caught: the set
+Twenty-one changes to the register's RTL, each made to a copy of
+``xru_regs.sv`` outside the repository, were all caught: the set
 taken from corrected words, no set, lanes rotated, a set only while
 ``DERR_INFO`` is clear, a set one cycle late (``crossing``), each byte cleared
 by the other byte's strobe, without its strobe or without data, byte 1
@@ -519,9 +518,9 @@ the clear applied after the event (``crossing``), a reset to all ones, no
 reset, the bits repeated in 31:16, the read or the write at 0x02C, a write
 decode on index bits 3:0 only, a clear by writes to ``IRQ_STATUS``, and a
 clear held for the whole two-cycle write request (``crossing``). Six of
-them stand as faults of ``signoff/xru_top_eco1.toml``, which sign-off plants
-in the ECO's RTL patch, because its draw of mutants over the whole top may
-take none of the new bits.
+them stand as faults of ``signoff/xru_top.toml``, which sign-off plants in
+the RTL, because its draw of mutants over the whole top may take none of the
+register's bits.
 
 The ``codec`` run also aims one uncorrectable capture at each partition
 where ``DERR_OFFSET``'s upper bits come from the count less one: on lanes 0,
@@ -534,8 +533,8 @@ model captured that lane at that offset, then compares ``DERR_INFO`` and
 sign-off run of ``95196ab`` left in its draw of control mutants,
 ``'phase_counting && phase_low_last'`` stuck at 1 in
 ``u_part2.u_control.phase_high_less`` (``xru_part_control.sv``, line 115),
-which moves those offsets by 32 and which no capture of the frozen bench met.
-Sign-off's mutants check on the patched sources with this bench (``--only
+which moves those offsets by 32 and which no capture of the 1.0 bench met.
+Sign-off's mutants check with this bench (``--only
 mutants``, 380 s) then caught it in ``codec``, and all 30 and 20 drawn
 mutants.
 
@@ -543,7 +542,7 @@ The bench's event timing is now checked against a figure for
 ``UNCORR_COUNT`` and ``DERR_LANES``. The other counters and capture
 registers keep the 1.0 check of the ``crossing`` run.
 
-A weakness of the frozen bench is kept as it is: the ``registers`` step that
+A weakness of the 1.0 bench is kept as it is: the ``registers`` step that
 brings every counter of every lane above 0 takes its double errors with
 holds of ``ALIGN_DEPTH`` or more, so each of them is a conflict, and
 ``UNCORR_COUNT`` stays at 0 there for every lane but 3 and 12. The new

@@ -30,3 +30,11 @@ top_scan_slew,a42059b,xru_top,final,25.6,0.0,12.4,84,0,10027.7,44.7,scan_en and 
 eco1_first,uncommitted,xru_top,final,-23.1,-55.1,12.4,,0,,,ECO 1 with the new cones joined straight to the 1.0 nets: 1.0 paths from the reset and event flops lost setup and two register nets reached 470 ps of slew
 eco1_second,uncommitted,xru_top,final,5.4,0.0,12.4,,0,,,a buffer on every 1.0 net that gains loads; six hold buffers on a new D pin left +5.4 ps at SS
 eco1_third,1f9bd2c,xru_top,final,16.4,0.0,12.4,105,0,10142.2,44.8,ECO 1 on the routed 1.0 top: 1863 cells added (924 of them buffers on 1.0 nets) and 445 swept; hold repair keeps the setup margin
+top_1_2_trial,uncommitted,xru_top,final,-20.8,-40.9,8.9,119,0,9813.5,44.6,release 1.1 RTL with DERR_LANES merged in the 1.0 flow: the reset inverter placed near the east end so the reset ran out and back to u_regs.lane_en; 237 Vt swaps
+top_1_2_reset,uncommitted,xru_top,final,34.1,0.0,-5.9,142,0,,,gates between the reset stage and the partitions moved to the stage after placement; 32 xchg_in inputs missed hold at FF on the routes
+top_1_2_hold,uncommitted,xru_top,final,34.1,0.0,2.7,142,0,10273.4,44.9,routed hold stage at a 3 ps margin: 174 buffers on xchg_in inputs
+top_1_2_rtl_split,uncommitted,xru_top,global_route,-160.7,,,,,,,release 1.2 RTL: the reset stage's net split by column and its column buffer moved with the gates; stopped
+top_1_2_rtl_move,uncommitted,xru_top,global_route,-93.5,-1836.4,3.7,126,,,,release 1.2 RTL: reset gates taken before placement; broadcast paths into u_part0 missed; stopped
+top_1_2_rtl,uncommitted,xru_top,final,-13.1,,11.5,,0,,,release 1.2 RTL with the reset move after placement: a scan hop from the east fence into a register-file strip left as 20 small buffers; 257 Vt swaps
+top_1_2_relays,c213d1b,xru_top,final,36.8,0.0,4.4,85,0,9916.3,44.6,trunk buffers on 168 long scan hops; 399 Vt swaps; the hold stage at 3 ps added nothing
+top_1_2,14650fc,xru_top,final,36.8,0.0,9.9,85,0,9923.2,44.7,hold stage at a 10 ps margin: 95 buffers on xchg_in inputs; the release 1.2 layout
