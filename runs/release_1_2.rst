@@ -157,10 +157,26 @@ faults planted and caught              6 of 6              8 of 8
 Setup and hold are the worst of the func and bist modes, which read the same
 apart from setup at SS (+46.6 ps in bist).
 
+A trial for the drop
+--------------------
+
+In a clone of ``04d1ee6`` with only ``trunk_lines`` 6 and
+``trunk_band_share`` 0.5625 in flow/top_settings.tcl (six trunk lines at the
+spacing of the five, spread over more of each band), the top's flow gave
+setup +27.2 ps at SS with no Vt swap, and the hold stage found 1,000 inputs
+under its margin (worst -11.1 ps), the most that it takes in a run, so hold
+at FF stayed at +6.4 ps after 1,405 buffers (run ``top_1_2_lines6``).
+``signoff run --only power,ir`` on it, with each partition given its 15.7 mW
+as the whole run gives it, read VDD 1.63% and VSS 1.797% at
+``_09108__trunk_east`` (609.4, 221.4), passing by 0.003%, and 371.9 mW for
+the unit. The change is not in the flow: it leaves almost no margin, and no
+whole run has been made on it.
+
 What was not run
 ----------------
 
 - The top's run under the release bars, which needs a passing whole run
   first, and DRC draws with seeds other than the default.
 - ``make handoff`` of the 1.2 layout, which is not signed off.
-- A second layout run for the drop on VSS (below, if any).
+- A whole sign-off run on a layout that meets the drop on VSS (the trial
+  above passed ``power`` and ``ir`` only).

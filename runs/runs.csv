@@ -38,3 +38,4 @@ top_1_2_rtl_move,uncommitted,xru_top,global_route,-93.5,-1836.4,3.7,126,,,,relea
 top_1_2_rtl,uncommitted,xru_top,final,-13.1,,11.5,,0,,,release 1.2 RTL with the reset move after placement: a scan hop from the east fence into a register-file strip left as 20 small buffers; 257 Vt swaps
 top_1_2_relays,c213d1b,xru_top,final,36.8,0.0,4.4,85,0,9916.3,44.6,trunk buffers on 168 long scan hops; 399 Vt swaps; the hold stage at 3 ps added nothing
 top_1_2,14650fc,xru_top,final,36.8,0.0,9.9,85,0,9923.2,44.7,hold stage at a 10 ps margin: 95 buffers on xchg_in inputs; the release 1.2 layout
+top_1_2_lines6,uncommitted,xru_top,final,27.2,0.0,6.4,,0,,,six trunk lines over 56% of each band: signoff power and ir with partitions at 15.7 mW read VDD 1.63% VSS 1.797%; the hold stage hit its 1000-endpoint cap (1405 buffers); not in the flow

@@ -112,7 +112,11 @@ Open:
   east partition column in the upper band, where release 1.1's layout read
   1.78% (signoff/pending, runs/release_1_2.rst). No layout change for it has
   been signed off yet, so release 1.2 is not signed off and release 1.1
-  stays the signed-off release.
+  stays the signed-off release. A trial with six trunk lines read VSS
+  1.797% in sign-off's power and IR checks, too close to the limit to take
+  without a whole run (runs/release_1_2.rst).
+- The top's routed hold stage takes at most 1,000 register inputs a run; the
+  six-line trial had more under its margin and kept +6.4 ps at FF.
 - Not run on the 1.2 layout: the top's run under the release bars (which
   needs a passing whole run first), DRC draws with other seeds, and `make
   handoff`.
