@@ -21,15 +21,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set hold_master [[ord::get_db] findMaster $hold_eco_buffer]
 puts [format "hold: worst hold slack %.1f ps before" [worst_slack -min]]
-set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_eco_margin]
-global_route -start_incremental
-set touched [dict create]
-set added 0
-foreach end $ends {
+# One path for each endpoint in each path group, with room for every register
+# data pin: a search that fills its room may have left endpoints out, so the
+# stage stops. A pin reached from two clocks counts once, at its worst slack.
+set room [expr {[llength [all_registers -data_pins]] + 1}]
+set paths [find_timing_paths -path_delay min -group_path_count $room -endpoint_path_count 1 -slack_max $hold_eco_margin]
+if {[llength $paths] >= $room} {
+    error "hold: the search for endpoints under $hold_eco_margin ps filled its room of $room paths"
+}
+set ends [dict create]
+foreach end $paths {
     set slack [expr {[$end slack] * 1e12}]
     set pin [lindex [[$end path] pins] 0]
     set name [get_full_name $pin]
-    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {![dict exists $ends $name] || $slack < [dict get $ends $name slack]} {
+        dict set ends $name [dict create slack $slack inst [get_full_name [$pin instance]]]
+    }
+}
+global_route -start_incremental
+set touched [dict create]
+set added 0
+dict for {name end} $ends {
+    set slack [dict get $end slack]
+    set inst [$block findInst [dict get $end inst]]
     if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
         error "hold: $name misses hold by [format %.1f $slack] ps and is no register input"
     }
@@ -75,6 +89,6 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-puts "hold: [llength $ends] endpoints under $hold_eco_margin ps, $added buffers added, $destroyed nets rerouted"
+puts "hold: [dict size $ends] endpoints under $hold_eco_margin ps, $added buffers added, $destroyed nets rerouted"
 
 write_db $out/hold.odb
