@@ -76,7 +76,12 @@ set clock_port core_clk
 # power grid
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+# The broadcast's trunk buffers stand in rows of their own and draw about
+# 19 uA each at the virus load. With M5 at the kit's 5.4 um pitch a VSS rail
+# fed each stack of vias to M5 with up to 0.15 mA, and those rails and stacks
+# held about half of the top's worst drop. At 2.7 um, as in the partition, a
+# cell is at most 1.35 um along its rail from a strap of its supply.
+set m5_strap_pitch 2.7
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.544
