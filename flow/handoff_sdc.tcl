@@ -33,9 +33,11 @@ write_sdc $out.raw
 # AXI read data at 1, and OpenSTA then passes no rising edge through them, so
 # every budget against those registers lost its paths there (the TAP's and
 # the AXI ports' paths in shift mode). Each budget is therefore written as a number against the
-# clock alone: an input's delay gains the register's arrival (late for -max,
-# early for -min), and an output's loses it (early for -max, late for -min),
-# as the timer counts the reference pin for launch and capture.
+# clock alone: an input's delay gains the register's arrival and an output's
+# loses it, the late arrival for -max and the early one for -min, which is
+# how the timer counts a reference pin at both ends of a path (seen in its
+# path reports: at TT on the 1.2 layout, 344.0 ps for -max and 297.7 ps for
+# -min at the same reference register, on inputs and outputs alike).
 proc rising_arrival {clock pin} {
     with_output_to_variable report [list report_arrival -digits 3 $pin]
     if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} { error "no rising $clock arrival at $pin" }
@@ -62,7 +64,7 @@ while {[gets $raw line] >= 0} {
         if {$kind eq "input"} {
             set shift [expr {$side eq "max" ? $late : $early}]
         } else {
-            set shift [expr {-($side eq "max" ? $early : $late)}]
+            set shift [expr {-($side eq "max" ? $late : $early)}]
         }
         set line [format "set_%s_delay %.4f %s-clock \[get_clocks {%s}\]%s%s" \
             $kind [expr {$delay + $shift}] $before $clock $middle $after]
