@@ -12,10 +12,10 @@ given in the Ocarina-XRU interface specification.
 
 Release 1.2 is laid out anew from the RTL, which now holds the
 ``DERR_LANES`` register of release 1.1 and mends its write slave and its BIST
-status capture. Its outline, clocks, port budgets and supply grid are those of
-1.1, but its pins and clock insertion delays come from the new layout, as the
-generated tables below give them. Release 1.1 is the signed-off release, and
-its views come from its own commit (Sign-off status below).
+status capture. Its outline, clocks, port budgets and bumps are those of 1.1,
+and its top's M5 straps are twice as dense (Power below); its pins and clock
+insertion delays come from the new layout, as the generated tables below give
+them (Sign-off status below).
 
 Pins
 ----
@@ -175,9 +175,11 @@ The chip's bump grid has a 50 um pitch with 16 um pads, and VDD and VSS
 alternate in both directions, starting with a VDD bump 25 um from the unit's
 lower-left corner in x and y. The outline is a multiple of the bump pitch, so
 every copy of the unit sees the same bumps: 65 of them, 33 VDD and 32 VSS.
-Under them, M8 and M9 run as VDD and VSS pairs of 1.6 um straps at 6.25 um
+Under them, M8 and M9 run as VDD and VSS pairs of 2 um straps at 6.25 um
 pitch, one pair centred on each bump row and column, and each pad feeds the
-M9 straps of its own net under it. Sign-off feeds the grid at the bump points
+M9 straps of its own net under it. M7 straps at 10.8 um pitch reach the
+partitions' M6 supply pins and the top's own grid, whose M6 straps run at
+5.4 um pitch and M5 straps at 2.7 um pitch over M1 and M2 rails. Sign-off feeds the grid at the bump points
 that the top's sign-off configuration lists (``signoff/xru_top.toml``, 495
 VDD and 480 VSS points, five along each strap under a pad).
 
@@ -239,8 +241,11 @@ netlist            the final Verilog of the top and of the partition
 SPEF               one file per level, since ASAP7 has one set of extraction
                    rules for every corner
 SDC                one file per mode (``func``, ``shift``, ``bist``) and corner,
-                   with the port references written out, each read back into
-                   a bare OpenSTA session with the views above
+                   with the port references written out as numbers (an
+                   input's budget gains, an output's loses, the reference
+                   register's late clock arrival for -max and its early one
+                   for -min, as the timer counts a reference pin), each read
+                   back into a bare OpenSTA session with the views above
 activity           the virus activity of each level, over the window that
                    power and IR drop used
 power views        the partition's TT view and the SRAM's Liberty without
@@ -291,10 +296,12 @@ checks, with the one listed miss on reading the activity with the timing
 views (see Reading the virus activity). Their figures are in their release
 records.
 
-Release 1.2, whose layout is that of commit ``14650fc``, is not signed off.
-Its partition passes the release run, and its top passes every check of its
-whole run but the static IR drop on VSS, 1.85% against the 1.8% limit at the
-virus load (VDD 1.70%). Setup at SS is +36.9 ps and hold at FF +9.8 ps at the
-top, in every mode. Its views have not been handed off. The generated tables
-on this page come from the abstract views of that layout, and the README and
-the release record give the details and what is still open.
+Release 1.2's layout is that of commit ``4dbfdef``. Its partition passes the
+run under the release bars, and its top the whole sign-off run (SIGNOFF PASS,
+30 checks); the top's run under the release bars has not been made yet. At the
+top, setup at SS is +38.1 ps and hold at FF +6.2 ps in every mode, and the
+static IR drop at the virus load is 1.62% on VDD and 1.65% on VSS.
+``make handoff`` gathered its views and passed every read-back check but the
+listed miss of every release (Reading the virus activity). The generated
+tables on this page come from the abstract views of that layout, and the
+README and the release record give the details and what is still open.

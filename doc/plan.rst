@@ -455,7 +455,9 @@ top's own grid. M8 and M9 run as VDD and VSS pairs of 2 um straps (the kit's
 widest, 1 um apart) every 6.25 um, one pair centred on each bump row and column, and each bump's 16 um
 pad feeds the straps of its net under it. With one pair every 25 um on M9 the
 top's VDD drop was 4.94%. Inside a partition, M5 and M6 straps at 2.7 um pitch
-feed the M1 rails.
+feed the M1 rails. The top's own cells have M5 straps at 2.7 um pitch too,
+since at 5.4 um the rails and via stacks under the broadcast's trunk buffers
+took the top over its VSS limit (runs/release_1_2.rst).
 
 Sizes and margins
 -----------------

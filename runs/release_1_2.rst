@@ -8,7 +8,10 @@ two ``tck`` cycles after the update that starts a test, or just after a core
 reset, read DONE 1 with FAIL 0 after a test that had found a faulty SRAM. The
 ``DERR_LANES`` register of ECO 1 is now in the RTL, and ECO 1's scripts,
 patches and configuration stay in the tree outside the build; they run at
-``fb4b039``. The partition did not change.
+``fb4b039``. The partition did not change. The top's first layout
+(``14650fc``) missed the static IR-drop limit on VSS; with the top's M5
+straps at 2.7 um pitch the layout of ``4dbfdef`` met it, and that is release
+1.2's layout.
 
 The tests
 ---------
@@ -51,11 +54,13 @@ top_1_2_rtl_move              global rt.  -93.5     -1836   +3.7
 top_1_2_rtl                   final       -13.1             +11.5
 top_1_2_relays                final       +36.8     0       +4.4     66,692
 top_1_2, ``14650fc``          final       +36.8     0       +9.9     66,787
+top_1_2_m5m6 (4 threads)      final       +20.3     0       +9.6     68,958
+top_1_2_m5, ``4dbfdef``       final       +37.9     0       +12.6    67,965
 ============================  ==========  ========  ======  =======  ========
 
 (The flow's own routed timing on the open extractor's parasitics, func mode.
 The first three ran on the release 1.1 RTL with ``DERR_LANES`` merged, the
-rest on the release 1.2 RTL.)
+rest on the release 1.2 RTL. The last two are those of The drop on VSS below.)
 
 Core reset. In ``top_1_2_trial`` the worst path ran from
 ``u_core_reset.rst_n_stage[1]`` to ``u_regs.lane_en[4]`` at -20.8 ps: the
@@ -95,10 +100,10 @@ hop as 20 small buffers, -13.1 ps at SS into ``u_regs.g_lane[3].u_corr_count``
 at the broadcast trunks' spacing, kept from repair (168 buffers), and the
 routed top met setup by +36.8 ps after 399 Vt swaps (``top_1_2_relays``).
 
-Sign-off
---------
+First sign-off, layout of 14650fc
+---------------------------------
 
-The layout of ``14650fc`` was signed off in the working checkout at
+The layout of ``14650fc`` was judged in the working checkout at
 ``04d1ee6``, whose build inputs equal that commit's by their content stamps::
 
     make top-signoff THREADS=10 TOP_SIGNOFF_FLAGS=--record
@@ -111,9 +116,10 @@ Run                             Result
 xru_part, ``--release``         SIGNOFF PASS, 28 checks, every figure as in 1.0
                                 and 1.1 (runs/excerpts/release_1_2_xru_part.txt)
 xru_top, ``--record``           SIGNOFF FAIL, 29 checks passed, ``ir`` failed on
-                                VSS (runs/excerpts/release_1_2_xru_top.txt), 175
-                                minutes
-own checks                      all pass (runs/excerpts/release_1_2_own_checks.txt)
+                                VSS (runs/excerpts/release_1_2_14650fc_xru_top.txt),
+                                175 minutes
+own checks                      all pass
+                                (runs/excerpts/release_1_2_14650fc_own_checks.txt)
 ==============================  ==================================================
 
 The top's static drop at the virus load is 1.70% on VDD, at
@@ -133,10 +139,11 @@ draw nothing that counts: the 168 scan relay buffers take 0.35 mW in all
 cells draw 210.4 mW against 214 to 218 mW in the closure runs of 1.0
 (runs/top_closure.rst). The trunks' places follow
 each bit's register and pins, which the new placement moved, so the drop
-moved by 0.5 mV. The miss stands in signoff/pending.
+moved by 0.5 mV. The miss stood in signoff/pending until the layout of
+``4dbfdef``.
 
 =====================================  ==================  ==================
-Figure                                 xru_top, 1.1        xru_top, 1.2
+Figure                                 xru_top, 1.1        xru_top, 14650fc
 =====================================  ==================  ==================
 setup at SS / TT / FF                  +16.8 / +205.5 /    +36.9 / +147.1 /
                                        +248.3 ps           +195.6 ps
@@ -172,11 +179,150 @@ as the whole run gives it, read VDD 1.63% and VSS 1.797% at
 the unit. The change is not in the flow: it leaves almost no margin, and no
 whole run has been made on it.
 
+The drop on VSS
+---------------
+
+The VSS map of the whole run on ``14650fc`` (``build/signoff/xru_top/ir``)
+shows where the 13.0 mV came from. Around the worst cell, at x = 555 um in the
+upper band, the rows that hold trunk buffers read 11 to 13 mV and the rows
+between them 6 to 7 mV, 2 um away: about half of the drop lies between a cell
+and the M5 strap that feeds its rail. The broadcast's trunk buffers and relays
+draw 7 to 16 uW each at the virus load (10 to 23 uA), and in a 30 x 24 um
+window there stand 104 trunk buffers and 273 relays. The currents of that run show the
+stacks of vias from the M2 rails to M5, 5.4 um apart along each VSS rail,
+carrying up to 0.145 mA each (vias of 1 x 3, 1 x 2 and 1 x 2 cuts), and each
+rail carrying the current of up to 2.7 um of cells to them over 18 nm of M1
+and M2.
+
+The partition has M5 and M6 straps at 2.7 um pitch for the same reason. Two
+layouts were made with the top's straps that dense, and judged with
+``signoff run --only power,ir`` and each partition at the 15.7 mW of its own
+run, as in the six-line trial:
+
+==================  ===========  =====  =====  ========  =========  ==========
+Run                 Straps       VDD    VSS    Power     Setup SS   Hold buff.
+==================  ===========  =====  =====  ========  =========  ==========
+top_1_2 (before)    M5 5.4 um    1.70%  1.85%  368.1 mW  +36.8 ps   95
+top_1_2_m5          M5 2.7 um    1.62%  1.65%  372.5 mW  +37.9 ps   1
+top_1_2_m5m6        M5, M6 2.7   1.62%  1.65%  384.8 mW  +20.3 ps   1,021
+==================  ===========  =====  =====  ========  =========  ==========
+
+(``top_1_2`` is the whole run's figure; ``top_1_2_m5m6`` ran at four threads.)
+
+With M5 at 2.7 um the top's own cells read at most 7.9 mV on VDD and 9.6 mV
+on VSS, at the east fence's trunk buffers, where they read 11.9 and 13.0 mV
+before; the worst of the unit is now at the partitions' supply pins, 11.35 mV
+on VDD at ``u_part2`` and 11.56 mV on VSS at ``u_part3``, as in the run of
+``14650fc`` (11.37 and 11.57 mV). Dense M6 straps as well took 18% of M6's tracks,
+the top's busiest layer, and gave the same drop with worse timing, so the flow
+takes M5 only (``4dbfdef``). M5's use at global route stays at 22%.
+
+The routed hold stage of that run found one input under its margin. It now
+searches with room for every register data pin and stops if the search fills
+it (seen to stop with a room of two paths), so the cap of 1,000 endpoints that
+the six-line trial met is gone (``04de822``).
+
+Sign-off of the layout of 4dbfdef
+---------------------------------
+
+In a clone at ``4dbfdef`` (the top built there by ``make top-final
+THREADS=8``, the partition's build and its release run taken over from the
+checkout of ``04d1ee6``, whose partition inputs equal ``4dbfdef``'s by their
+content stamps)::
+
+    make top-signoff THREADS=10 TOP_SIGNOFF_FLAGS=--record
+    signoff run signoff/xru_top.toml --only drc --seed 2 --out build/signoff/drc_seed2 -j 2   (beside it)
+    signoff run signoff/xru_top.toml --only drc --seed 3 --out build/signoff/drc_seed3 -j 2   (beside it)
+    make own-checks THREADS=2
+    make handoff THREADS=4
+
+A first start of the whole run was stopped after 28 minutes, when the power
+and IR trial showed that the pending VSS row would fail as "nothing fails";
+the row was taken out and the run started again.
+
+==============================  ==================================================
+Run                             Result
+==============================  ==================================================
+xru_part, ``--release``         SIGNOFF PASS, 28 checks, the run of the first
+                                sign-off above (runs/excerpts/release_1_2_xru_part.txt)
+xru_top, ``--record``           SIGNOFF PASS, 30 checks, 170 minutes
+                                (runs/excerpts/release_1_2_xru_top.txt)
+DRC draws, seeds 2 and 3        PASS, 0 judged markers in each, on 325 windows
+                                that each seed drew, 107 and 108 minutes at 2 cores
+                                (runs/excerpts/release_1_2_drc_seeds.txt)
+own checks                      all pass (runs/excerpts/release_1_2_own_checks.txt)
+``make handoff``                exit 0, 70 files; every read-back check passes but
+                                the listed miss (The hand-off, below), 23 minutes
+                                (runs/excerpts/release_1_2_handoff.txt)
+==============================  ==================================================
+
+::
+
+    PASS  ir           2 of 2 items passed, 9290 s
+    SIGNOFF PASS xru_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+=====================================  ==================  ==================
+Figure                                 xru_top, 14650fc    xru_top, 4dbfdef
+=====================================  ==================  ==================
+setup at SS / TT / FF                  +36.9 / +147.1 /    +38.1 / +207.0 /
+                                       +195.6 ps           +239.1 ps
+hold at SS / TT / FF                   +32.5 / +19.9 /     +37.5 / +19.9 /
+                                       +9.8 ps             +6.2 ps
+shift setup at SS                      4.46 ns             4.35 ns
+pins over the slew limit (320 ps)      0 (worst 262.8 ps)  0 (worst 269.4 ps)
+clock pin slew at TT (60 ps limit)     30.8 ps             35.1 ps
+port registers from the mean arrival   16.5 ps             20.3 ps (47.2 allowed)
+IR drop VDD / VSS (1.8% limit)         1.70 / 1.85%        1.62 / 1.65%
+unit power at the virus load           368.1 mW            372.5 mW
+cells synthesized / routed             18,062 / 66,787     18,062 / 67,965
+DRC judged markers, LVS                0, clean (0 of      0, clean (0 of
+                                       74,165 nets open)   75,343 nets open)
+mutants, control mutants               30 of 30, 20 of 20  30 of 30, 20 of 20
+faults planted and caught              8 of 8              8 of 8
+=====================================  ==================  ==================
+
+Setup and hold are the worst of the func, shift and bist modes; setup at SS
+is +38.1 ps in func and bist alike. The worst drop is now at the partitions'
+supply pins (11.3 mV on VDD at ``u_part2``, 11.6 mV on VSS at ``u_part3``).
+The run wrote its figures to runs/signoff.csv; against the first sign-off,
+cell area rose 2.5% (10,170.8 um2) and power 1.2%.
+
+Hold at FF is +6.2 ps in sign-off, from ``scan_in[2]`` to the scan input of
+``u_part0``, where the flow's own timing read +12.6 ps at its worst. That pin
+is a partition input, which the routed hold stage does not buffer: the stage
+treats register inputs of the top only. The project's flat timing check reads
+that path at +0.2 ps at FF (``flat_hold_crossing_FF_ps``), and the top's
+``xchg_in`` paths at +3.1 ps, because its port paths start from the mean clock
+arrival that the constraints take over the flat unit's registers, 12 ps
+earlier at FF than the top's own (244.2 against 256.1 ps). Both pass, with the
+8 ps hold uncertainty of the constraints inside them, but the margin is
+thinner than on the first layout (+9.8 ps in sign-off, +13.1 ps flat).
+
+The hand-off
+------------
+
+``make handoff`` first stopped at the func SDC of TT: written out without the
+reference register, it read 193.3 ps of setup against 207.0 ps with the
+mode's own constraints, on the output ``sync_done``. The script wrote each
+output budget with the reference register's early clock arrival for -max and
+its late one for -min, while the timer counts the late one for -max and the
+early one for -min at both ends of a path (344.0 and 297.7 ps at TT at one
+register), so every output budget came out tighter by the spread between
+the two. The releases 1.0 and 1.1 hand-offs were written by the same rule;
+there the output paths were not the worst of any mode and corner, so the
+check passed. With the rule mended (``2028d3b``) the hand-off ran through:
+every SDC of the three modes and three corners reads within 0.6 ps of the
+mode's own constraints, the partition's and the unit's views read alone, the
+power views give the top's own cells 188.98 mW, within 0.5% of sign-off's in
+each group, and the listed miss of every release stands (157,754 of 196,774
+activity entries taken with the timing views). The manifest records the
+gathering at ``2028d3b`` with the new IR maps not yet committed.
+
 What was not run
 ----------------
 
-- The top's run under the release bars, which needs a passing whole run
-  first, and DRC draws with seeds other than the default.
-- ``make handoff`` of the 1.2 layout, which is not signed off.
-- A whole sign-off run on a layout that meets the drop on VSS (the trial
-  above passed ``power`` and ``ir`` only).
+- The top's run under the release bars (``--release``) on the layout of
+  ``4dbfdef``. It needs the recorded figures of a whole run, which the run
+  above wrote; it is left for the next release step.
+- A whole sign-off run on the six-line trial or the M5 and M6 trial, which
+  were judged by ``power`` and ``ir`` only.

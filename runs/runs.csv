@@ -39,3 +39,5 @@ top_1_2_rtl,uncommitted,xru_top,final,-13.1,,11.5,,0,,,release 1.2 RTL with the 
 top_1_2_relays,c213d1b,xru_top,final,36.8,0.0,4.4,85,0,9916.3,44.6,trunk buffers on 168 long scan hops; 399 Vt swaps; the hold stage at 3 ps added nothing
 top_1_2,14650fc,xru_top,final,36.8,0.0,9.9,85,0,9923.2,44.7,hold stage at a 10 ps margin: 95 buffers on xchg_in inputs; the release 1.2 layout
 top_1_2_lines6,uncommitted,xru_top,final,27.2,0.0,6.4,,0,,,six trunk lines over 56% of each band: signoff power and ir with partitions at 15.7 mW read VDD 1.63% VSS 1.797%; the hold stage hit its 1000-endpoint cap (1405 buffers); not in the flow
+top_1_2_m5m6,uncommitted,xru_top,final,20.3,0.0,9.6,411,0,10290.2,44.9,M5 and M6 straps at 2.7 um pitch (run at 4 threads): the hold stage buffered 857 inputs (1021 buffers); signoff power and ir with partitions at 15.7 mW read VDD 1.62% VSS 1.65% and 384.8 mW; not in the flow
+top_1_2_m5,4dbfdef,xru_top,final,37.9,0.0,12.6,140,0,10170.8,44.8,M5 straps at 2.7 um pitch; the hold stage buffered 1 input; signoff power and ir with partitions at 15.7 mW read VDD 1.62% VSS 1.65% (worst at the partitions' pins) and 372.5 mW; the release 1.2 layout

@@ -23,19 +23,19 @@ xru_top,bench_rx_words_per_lane_cycle,1
 xru_top,bench_tx_words_per_lane_cycle,1
 xru_top,bench_window_end_ns,901.565
 xru_top,bench_window_start_ns,668.644
-xru_top,cell_area_um2,9923.21
+xru_top,cell_area_um2,10170.8
 xru_top,core_area_um2,160398
 xru_top,die_area_um2,162500
 xru_top,excepted_endpoints,114
 xru_top,exceptions,13
-xru_top,hold_slack_ns,0.009808
+xru_top,hold_slack_ns,0.006247
 xru_top,max_delays_ns,10.943
 xru_top,period_ns,0.943
-xru_top,power_mw,368.142
-xru_top,setup_slack_ns,0.036899
+xru_top,power_mw,372.522
+xru_top,setup_slack_ns,0.038107
 xru_top,synth_cells,18062
 xru_top,timed_endpoints,75448
-xru_top,wire_length_um,2.49004e+06
+xru_top,wire_length_um,2.48856e+06
 xru_top_eco1,bench_cycles,1516
 xru_top_eco1,bench_rx_latency_cycles,6
 xru_top_eco1,bench_rx_words_per_lane_cycle,1

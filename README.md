@@ -19,19 +19,23 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks in the bands beside
 them, and the exchange port registers in the east fence.
 
-**Release 1.1, commit `fb4b039`, is the signed-off release. Release 1.2,
-whose layout is that of commit `14650fc`, is not signed off: its top misses
-the static IR-drop limit on VSS, 1.85% against 1.8%, and passes every other
-check.** Release 1.2 mends two faults of release 1.1 in the RTL: an AXI
+**Release 1.2, whose layout is that of commit `4dbfdef`, is signed off:
+the top's whole sign-off run gave SIGNOFF PASS (30 checks) and the
+partition's run under the release bars SIGNOFF PASS (28 checks). The top's
+run under the release bars has not been made yet; release 1.1, commit
+`fb4b039`, is the last release signed off under those bars and handed off.**
+Release 1.2 mends two faults of release 1.1 in the RTL: an AXI
 write whose address and data beats came in different cycles was lost and its
 master hung, and a TDR capture just after a start or a core reset could read
 DONE 1 with FAIL 0 after a failed test. The `DERR_LANES` register that ECO 1
 added to release 1.1 is now in the RTL, and the top is laid out anew from it
 by the top's own flow (runs/release_1_2.rst). The partition did not change.
-On that layout the top's whole sign-off run (with `--record`, which wrote its
-figures to runs/signoff.csv) passed 29 checks and failed `ir` on VSS, the
-partition's whole run under the release bars gave SIGNOFF PASS (28 checks),
-and the project's own checks passed. The miss stands in signoff/pending.
+The top's first layout (`14650fc`) missed the static IR-drop limit on VSS
+(1.85% against 1.8%); with its M5 straps at 2.7 um pitch, as in the
+partition, the layout of `4dbfdef` reads 1.62% on VDD and 1.65% on VSS. On
+that layout the top's whole run (with `--record`, which wrote its figures to
+runs/signoff.csv) passed every check, two DRC draws with other seeds passed,
+and the project's own checks passed. signoff/pending is empty.
 
 Release 1.1 (runs/release_1_1.rst) and release 1.0 (commit `1848930`,
 runs/release_1_0.rst) were signed off under the release bars and handed
@@ -42,9 +46,9 @@ the build and CI, and run at `fb4b039`.
 
 ## Targets and results
 
-The figures are of release 1.2's layout (commit `14650fc`), from the whole
-sign-off runs and `make own-checks` listed in runs/release_1_2.rst, with
-excerpts in runs/excerpts/release_1_2_*.txt. The partition's figures are
+The figures are of release 1.2's layout (commit `4dbfdef`), from the whole
+sign-off runs and `make own-checks` listed in runs/release_1_2.rst (Sign-off
+of the layout of 4dbfdef), with excerpts in runs/excerpts/release_1_2_*.txt. The partition's figures are
 those of releases 1.0 and 1.1, unchanged. Release 1.1's figures are in
 runs/release_1_1.rst, and the two are set side by side in
 runs/release_1_2.rst.
@@ -52,11 +56,11 @@ runs/release_1_2.rst.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition whole run, SIGNOFF PASS |
-| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +36.9 ps at SS, +147.1 at TT, +195.6 at FF; hold +32.5 at SS, +19.9 at TT, +9.8 at FF; the same in func and bist but setup at SS (+46.6 ps in bist), and shift setup 4.46 ns (54 items) | top whole run, `slack` passes |
-| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 262.8 ps at SS on a register-file scan-enable pin (19 of 19 items) | top whole run |
-| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 30.8 ps at worst of 5,092 pins; port registers within 16.5 ps of the mean (47.2 allowed) | top whole run |
-| Flat timing across the hierarchy | no negative slack | setup +36.8 ps at SS, hold +6.5 ps at FF | `make check-flat-timing` |
-| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 27.8 ps at SS, 13.3 ps at FF | `make check-skew` |
+| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +38.1 ps at SS, +207.0 at TT, +239.1 at FF; hold +37.5 at SS, +19.9 at TT, +6.2 at FF (from `scan_in[2]` into `u_part0`); the same in func, shift and bist, and shift setup 4.35 ns (54 items) | top whole run, `slack` passes |
+| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 269.4 ps at SS on a scan-enable pin of an event port (19 of 19 items) | top whole run |
+| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 35.1 ps at worst of 5,092 pins; port registers within 20.3 ps of the mean (47.2 allowed) | top whole run |
+| Flat timing across the hierarchy | no negative slack | setup +37.9 ps at SS, hold +0.2 ps at FF (`scan_in[2]` into `u_part0`) | `make check-flat-timing` |
+| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 35.7 ps at SS, 8.0 ps at FF | `make check-skew` |
 | Port budgets | xchg 424/472 ps, tile 377 ps, AXI 755 ps, TCK 20 ns | in the constraints of every mode; sign-off's sdc and constrained checks pass at both levels | whole runs |
 | Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | testbench `+test=workload` (whole runs) |
 | Receive latency, pin to tile register | at most 6 cycles | 6 | testbench `+test=workload` |
@@ -64,21 +68,21 @@ runs/release_1_2.rst.
 | Channels between partitions | at most 10 um | 8.01 um | `make check-utilization` |
 | SLVT share | at most 28% of cells | 0% at both levels | `make check-slvt` |
 | Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19%; 15.7 mW | partition whole run |
-| Static IR drop, top | 1.8% per rail at the virus load | **VDD 1.70%, VSS 1.85%, over on VSS** (13.0 mV at a broadcast trunk buffer of the east column); 368.1 mW for the unit | top whole run |
-| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.39%, VSS 2.55% | `make check-ir-hierarchy` on both whole runs |
+| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.62%, VSS 1.65% (11.3 and 11.6 mV, at the partitions' supply pins); 372.5 mW for the unit | top whole run |
+| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.29%, VSS 2.30% | `make check-ir-hierarchy` on both whole runs |
 | Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | top whole run |
 | Scan | every flop on a chain | 50,842 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
-| DRC | no marker beyond a stock block's | 0 judged markers at both levels (325 of 1,625 windows at the top); LVS clean (0 shorts, 0 of 74,165 nets open at the top) | whole runs |
+| DRC | no marker beyond a stock block's | 0 judged markers at both levels (325 of 1,625 windows at the top, and 0 in each of two draws of 325 more with seeds 2 and 3); LVS clean (0 shorts, 0 of 75,343 nets open at the top) | whole runs |
 | Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition whole run |
-| Cells, top | 16,000 (estimate) | 18,062 synthesized, 66,787 routed | top whole run |
-| Cells, unit | 192,000 (estimate) | 200,819 routed | both whole runs |
+| Cells, top | 16,000 (estimate) | 18,062 synthesized, 67,965 routed | top whole run |
+| Cells, unit | 192,000 (estimate) | 201,997 routed | both whole runs |
 | Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% and 100% (top, 30 of 30 and 20 of 20), eight planted faults caught (the two release 1.1 behaviours and six of `DERR_LANES`); 100% lines and branches at both levels | whole runs |
 
 The requirements count each SRAM at 4 mW, an estimate, taking its abstract
 model to have no power. Its Liberty does carry pin power and leakage, about
 3.2 mW at the virus load, and sign-off adds the 4 mW of its limits to that, so
 each SRAM counts at about 7.2 mW in the power and IR-drop figures, and the
-unit's 368.1 mW holds about 26 mW more than the requirements' count.
+unit's 372.5 mW holds about 26 mW more than the requirements' count.
 Paths through the SRAMs rest on its typical-only timing view, which the
 constraints derate by 10% each way. Power and IR drop are taken over one
 phase's sending window of the workload run, the virus load.
@@ -97,50 +101,49 @@ of release 1.2, the self-checking testbench with its reference model and the
 tests of both mends (each failed on the release 1.1 RTL, and sign-off plants
 both 1.1 behaviours as faults that the bench catches), constraints by mode
 for both levels, the flow of both levels to GDS with scan chains and lock-up
-latches, the partition's release run and the top's whole sign-off on the 1.2
-layout in every check but the top's IR drop on VSS, with the figures recorded
-in runs/signoff.csv, the project's own checks on that layout (scan shift through every chain, four-state reset,
-flat timing, clock spread, utilization and channels, SLVT share, IR drop
-across the hierarchy), every closed row of doc/design_review.rst, the review
-of release 1.2's changes by a reviewer who had no part in them, and releases
-1.0 and 1.1 with their hand-offs.
+latches, the partition's release run and the top's whole sign-off run on the
+1.2 layout (SIGNOFF PASS), with the figures recorded in runs/signoff.csv,
+two DRC draws with other seeds, the project's own checks on that layout
+(scan shift through every chain, four-state reset, flat timing, clock
+spread, utilization and channels, SLVT share, IR drop across the hierarchy),
+`make handoff` of the 1.2 views (every read-back check passes but the listed
+miss below), every closed row of doc/design_review.rst, the review of
+release 1.2's RTL changes by a reviewer who had no part in them, and
+releases 1.0 and 1.1 with their hand-offs.
 
 Open:
 
-- Release 1.2's top misses the static IR-drop limit on VSS: 1.85% against
-  1.8% at the virus load (VDD 1.70%), at the broadcast's trunk buffers of the
-  east partition column in the upper band, where release 1.1's layout read
-  1.78% (signoff/pending, runs/release_1_2.rst). No layout change for it has
-  been signed off yet, so release 1.2 is not signed off and release 1.1
-  stays the signed-off release. A trial with six trunk lines read VSS
-  1.797% in sign-off's power and IR checks, too close to the limit to take
-  without a whole run (runs/release_1_2.rst).
-- The top's routed hold stage takes at most 1,000 register inputs a run; the
-  six-line trial had more under its margin and kept +6.4 ps at FF.
-- Not run on the 1.2 layout: the top's run under the release bars (which
-  needs a passing whole run first), DRC draws with other seeds, and `make
-  handoff`.
-- The 1.2 top has new pin positions and clock insertion delays. Its outline,
-  clocks, port budgets and supply grid are those of 1.1 (doc/integration.rst).
+- The top's run under the release bars (`TOP_SIGNOFF_FLAGS=--release`) on
+  the 1.2 layout has not been made. It compares the figures that the whole
+  run recorded and needs about three hours.
+- Hold at FF is thinner than on the first 1.2 layout: +6.2 ps in sign-off
+  (was +9.8), on `scan_in[2]` into the scan input of `u_part0`, a partition
+  input that the top's routed hold stage does not buffer, and +0.2 ps on that
+  path in the project's flat timing (runs/release_1_2.rst).
+- The hand-off SDC of releases 1.0 and 1.1 wrote each output budget with the
+  reference register's early clock arrival for -max and its late one for
+  -min, the opposite of how the timer counts a reference pin, so their
+  output budgets are tighter than the ones signed off by the spread between
+  the two (46 ps at TT on the 1.2 layout). The 1.2 hand-off writes them as
+  the timer counts them; the earlier hand-offs were not made again.
 - Found by the 1.2 review (doc/design_review.rst, finding 28), since release
   1.0: a write whose beats are taken at the edge that ends cycle `f+2` of a
   core reset reaches the register bank in reset and is answered but lost. The
   specification allows it, and the requirements say that no port accepts a
   transfer while the logic behind it is in reset.
-- One listed miss of the hand-off, in both earlier releases: read with the
-  timing views of the partitions and SRAMs, OpenSTA keeps only about 80% of
-  the unit's activity entries (159,666 of 199,344 for 1.1), because its
-  activity propagation passes no clock-to-output arc; with the handed-off
-  power views it keeps every entry and matches sign-off's power
-  (runs/release_1_1.rst).
+- One listed miss of the hand-off, in every release: read with the timing
+  views of the partitions and SRAMs, OpenSTA keeps only about 80% of the
+  unit's activity entries (159,666 of 199,344 for 1.1), because its activity
+  propagation passes no clock-to-output arc; with the handed-off power views
+  it keeps every entry and matches sign-off's power (runs/release_1_1.rst).
 - Each SRAM counts at about 7.2 mW rather than the requirements' 4 mW (see
   above).
-- Found by the 1.0 review and left for later work: the top adds about 49,000
+- Found by the 1.0 review and left for later work: the top adds about 50,000
   cells after synthesis (broadcast repeaters, setup repair and hold buffers),
   whose own power is about half of the unit's, and the partition's hold at FF
   is +2.2 ps.
 
-signoff/pending lists the one known miss, the top's IR drop on VSS.
+signoff/pending is empty: sign-off knows no miss on the 1.2 layout.
 
 ## Rebuilding
 
