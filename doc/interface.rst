@@ -238,8 +238,8 @@ tiles' repeated phase starts in that cycle:
 * ``tile_replay`` is 1 on every lane in cycle ``a+16`` only. The tiles discard
   what they received in the phase and run their receive schedule again from
   cycle 0. Takes of the repeat may start in cycle ``a+16``. A core reset
-  between ``sync_replay_ack`` and cycle ``a+16`` cancels that ``tile_replay``
-  pulse.
+  whose cycle ``f+4`` (see Resets) falls in cycles ``a+1`` to ``a+16``
+  cancels that ``tile_replay`` pulse.
 * A repeated phase ends with ``sync_end`` and ``sync_done`` like the first,
   and may itself be repeated or aborted. The retained copy is not changed by
   a repeat.
