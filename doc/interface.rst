@@ -434,10 +434,11 @@ the latest). Words
 taken before the reset whose delivery falls in or after that window are lost.
 
 While the core domain is in reset the AXI slave accepts no transfer:
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 from at most four
-core cycles after ``core_rst_n`` falls until at least its rise, and a
-transfer is accepted again no later than eight core cycles after
-``core_rst_n`` rises. A transfer accepted before the reset reached the AXI
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are 0 from cycle ``f+1``
+(if cycle ``f`` ends at an ``axi_clk`` edge) or ``f+2`` (if it does not)
+until at least cycle ``r+3``, so no beat is taken at the edges that end
+cycles ``f+2`` to ``r+2``, and a transfer is accepted again no later than
+eight core cycles after ``core_rst_n`` rises. A transfer accepted before the reset reached the AXI
 side still gets its response, and its effect on the registers may or may not
 survive the reset. A write whose first beat was taken before then takes its
 other beat, and acts, once the reset has ended. While ``axi_rst_n`` is 0 and for at most two ``axi_clk``

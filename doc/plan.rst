@@ -302,8 +302,9 @@ into ``core_clk`` through two-flop synchronizers, and MASK is qualified by the
 synchronized START. BUSY, DONE and FAIL cross back through one synchronizer
 from status registers in the controller, which load FAIL from the collars two
 cycles before DONE rises and clear it two cycles after DONE falls, at a start
-and at a core reset alike. Each bit then settles alone without a capture ever
-pairing DONE 1 with another test's FAIL, and FAIL is captured only with DONE. The
+and at a core reset alike. DONE then changes at least two cycles apart from
+BUSY and from FAIL, and FAIL is captured only with DONE, so no capture pairs
+DONE 1 with another test's FAIL. The
 core side starts a test only on a 0-to-1 change of the synchronized START,
 with its history flop reset to 1, so a START that powers up as 1 never starts a
 test in mission mode.

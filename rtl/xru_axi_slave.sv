@@ -9,6 +9,7 @@ module xru_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        core_rst_n,
+  input  logic        core_rst_pin_n,
   input  logic        scan_en,
 
   // write channels
@@ -44,14 +45,16 @@ module xru_axi_slave (
   output logic        axi_irq
 );
 
-  // The core's pipelined reset is taken on an axi_clk edge like any other
-  // timed path between the two related clocks.
+  // The core reset is taken on an axi_clk edge at the pin as well as after its
+  // pipeline, so that the readies fall before the register bank enters reset
+  // and rise only after it has left. Both are timed paths between the two
+  // related clocks.
   logic rst_n;
   logic core_in_reset;
 
   always_ff @(posedge axi_clk) begin
     rst_n <= axi_rst_n;
-    core_in_reset <= !core_rst_n;
+    core_in_reset <= !(core_rst_n & core_rst_pin_n);
   end
 
   // The raw axi_rst_n also holds the readies and valids at 0, so that nothing

@@ -3,9 +3,9 @@
 // first on a solid background and then on a checkerboard, one operation per
 // cycle on every SRAM whose mask bit was set at the start. Commands leave in
 // registers and each collar compares its own reads, and once the last compare
-// has landed the collars' fail bits are loaded into the status for the TDR. The
-// status bits BUSY, DONE and FAIL change in a fixed order at least two cycles
-// apart, so that a tck synchronizer can take them as one word.
+// has landed the collars' fail bits are loaded into the status for the TDR.
+// DONE changes at least two cycles apart from BUSY and from FAIL, and the TDR
+// captures FAIL only with DONE, so a tck synchronizer can take the status.
 module xru_mbist_ctrl
   import xru_pkg::*;
 (

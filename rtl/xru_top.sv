@@ -184,6 +184,7 @@ module xru_top
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .core_rst_n    (rst_n),
+    .core_rst_pin_n (core_rst_n),
     .scan_en       (scan_en),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),

@@ -107,7 +107,7 @@ reason = "START and MASK of the TDR cross from tck into core_clk through u_start
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.status_*"]
-reason = "BUSY, DONE and FAIL cross from core_clk into tck through u_tdr.u_status_sync; the BIST controller changes them at least two core cycles apart, FAIL before DONE rises and after it falls, so no capture pairs DONE 1 with another test's FAIL"
+reason = "BUSY, DONE and FAIL cross from core_clk into tck through u_tdr.u_status_sync; the BIST controller changes DONE at least two core cycles apart from BUSY and from FAIL, and FAIL is captured only with DONE, so no capture pairs DONE 1 with another test's FAIL"
 
 [[allow]]
 what = "constant_output"
