@@ -396,12 +396,13 @@ apart. ``DERR_LANES`` equals the register of ECO 1. Two faults were shown.
    * - 28. A write whose beats are taken at the edge that ends cycle ``f+2``
        of a core reset reaches the register bank while it is in reset, and
        is answered but lost, so a port accepts a transfer while the logic
-       behind it is in reset. This is so since release 1.0, and the specification allows it ("from at
-       most four core cycles after ``core_rst_n`` falls", "may or may not
-       survive the reset").
+       behind it is in reset. The slave took the reset only after the reset
+       pipeline, so its readies fell in ``f+3`` or ``f+4``.
      - minor
-     - None in release 1.2, which changes only the two faults it mends.
-       Driving the readies from the reset pipeline's first stage would leave
-       that path about 190 ps (943 ps less the 755 ps output budget).
-     - open (README)
-     - open
+     - The slave's reset flop takes ``core_rst_n`` at the pin beside the
+       pipelined reset, so the readies are 0 from ``f+1`` or ``f+2`` and no
+       beat is taken at the edges that end ``f+2`` to ``r+2``. No ready gains
+       a path from a ``core_clk`` flop.
+     - testbench ``reset_min`` (AXI beats across a core reset in both phases
+       of ``axi_clk``), sign-off fault ``axi_beat_in_core_reset``
+     - closed

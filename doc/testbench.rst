@@ -160,10 +160,12 @@ Each run is one ``+test=NAME`` entry, and ``bist_fault`` adds
        lengths with the TDR never reset, then ``tap_rst_n`` alone, all three
        together, the core alone in mid-phase, AXI alone, and a core reset
        starting in each of the four core cycles around an AXI write and
-       read.
+       read. Then six core resets of 8 cycles under back-to-back AXI
+       traffic, described below.
      - No test starts from the TDR's start state, reset values, the vote
-       after a core reset, a response to every transfer.
-     - minimum lengths, review finding 5
+       after a core reset, a response to every transfer. No address, data
+       or read beat at the edges that end cycles ``f+2`` to ``r+2``.
+     - minimum lengths, review finding 5, AXI slave in a core reset
    * - ``bist``
      - A test with all SRAMs started during a phase, a phase started while
        it runs, polling until DONE, START held at 1 through a core reset, a
@@ -193,6 +195,54 @@ Each run is one ``+test=NAME`` entry, and ``bist_fault`` adds
        and vetoes.
      - BIST fail path, MASK to the SRAMs, START during a test, status
        captured just after a start and a core reset, ``DERR_OFFSET`` limit
+
+AXI traffic across a core reset
+-------------------------------
+
+The last part of ``reset_min`` keeps the AXI slave busy through a core reset
+of 8 cycles (``f`` to ``r``). A read is offered at every ``axi_clk`` edge, the
+next one going up as soon as the last is taken, with ``axi_bready`` and
+``axi_rready`` at 1. Seven writes run on the write channels, each raised once
+the one before it is accepted: three before the reset (beats together,
+address first and data first), the write under test (``IRQ_ENABLE``), and
+three after it. Every handshake is recorded with the core cycle that its
+edge ends. We call ``L`` the last edge before cycle ``f+2``. It is ``f``
+when ``f`` ends at an ``axi_clk`` edge and ``f+1`` when it does not, so the
+first edge of the window is ``f+2`` or ``f+3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Write under test
+     - Timing
+     - Read back after the reset
+   * - 0x13, beats together
+     - raised just after ``L``, so its beats are first offered at the first
+       edge of the window
+     - ``IRQ_ENABLE`` 0x13
+   * - 0x16, address first
+     - address taken at ``L``, data raised just after it
+     - ``IRQ_ENABLE`` 0x16
+   * - 0x0A, data first
+     - data taken at ``L``, address raised just after it
+     - ``IRQ_ENABLE`` 0x0A
+
+Each of the three runs with ``f`` at an ``axi_clk`` edge and with ``f``
+between two edges, six resets in all. A run fails on any beat taken at an
+edge that ends cycles ``f+2`` to ``r+2``, on a response to no accepted write
+or read, on a write or read left unanswered, and on a first beat after the
+reset later than ``r+8``. Reads taken before ``f`` or after ``r+2`` (and
+every read of ``ID``) must return the model's value. After the stream,
+``IRQ_ENABLE`` and ``LANE_EN`` (0x0F0F) are compared with the written values
+in both the unit and the model, and every register is compared with the
+model. The writes before the reset are lost with it, so the values read
+back come only from writes taken after it. The run also fails when the
+write under test did not reach the slave at ``L`` as planned, since the
+window would then go untested.
+
+On the mended slave the first beat after the reset is taken at ``r+5`` when
+``f`` ends at an edge and at ``r+6`` when it does not.
 
 Cases from the replay models
 ----------------------------
@@ -412,6 +462,21 @@ the bench was run against it. Every one was caught.
    * - DONE kept through a core reset
      - ``bist_fault``
      - DONE 1 after the core reset that followed a finished test
+   * - The readies held at 0 only by the pipelined core reset (the slave
+       of release 1.2)
+     - ``reset_min``
+     - address and data beats of the write of 0x13 to ``IRQ_ENABLE`` taken
+       at the edge that ends ``f+2``, and ``f+3`` in the other phase, then
+       ``IRQ_ENABLE`` reads 0x00000001
+   * - The readies held at 0 for three ``axi_clk`` cycles more after a core
+       reset
+     - ``reset_min``
+     - first beat after the reset at ``r+11``
+   * - A beat held by the slave dropped during a core reset
+     - ``reset_min``
+     - a read of ``IRQ_ENABLE`` returns 0x00000001 after the write of 0x16
+       with its address first, whose data beat then pairs with the next
+       write's address, and two writes are left unanswered
    * - A start ignored while DONE is 1
      - ``bist_fault``
      - BUSY 0 and DONE 1 near the end of the test with MASK 0x7F, and
@@ -444,6 +509,9 @@ twelve runs. The bench leaves out the following.
 * A capture just after a start or a core reset that shows DONE 0 is not
   judged further, and the check tells the two FAIL values apart only with
   ``+sram_stuck``, since the finished test's FAIL is otherwise 0 as well.
+* The AXI readies in cycles ``f+1`` and ``f+2`` of a core reset, which are
+  judged only through the beats at the edges of the window. The traffic
+  across a core reset runs at the minimum length of 8 cycles only.
 * A sync event in the first two cycles of a core reset and a tile word in the
   first three, which the specification says may still be taken. The model
   takes them.

@@ -18,6 +18,12 @@ fails = "bench"
 patch = "tests/cases/tdr_fail_unsynchronized.patch"
 fails = "bench"
 
+# The write slave of release 1.2, which took beats in the first cycles of a
+# core reset.
+[[fault]]
+patch = "tests/cases/axi_beat_in_core_reset.patch"
+fails = "bench"
+
 # Faults of DERR_LANES, which the bench must catch, since the draw of mutants
 # over the whole top may take none of its sixteen bits.
 [[fault]]

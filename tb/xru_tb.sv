@@ -2206,6 +2206,279 @@ module xru_tb;
     check_all_registers();
   endtask
 
+  // AXI traffic back to back across a core reset of minimum length
+  localparam int BEATS_TOGETHER = 0;
+  localparam int ADDRESS_FIRST = 1;
+  localparam int DATA_FIRST = 2;
+  // The last axi_clk edge before the window, counted from the stream's first edge
+  localparam int STREAM_OPEN = 32;
+
+  int stream_count;
+  logic [11:0] stream_address[8];
+  logic [31:0] stream_data[8];
+  int stream_order[8];
+  int stream_gap[8];
+  int stream_raise[8];
+
+  // A write goes up no earlier than raise cycles after the stream's first
+  // edge, and once the write before it is accepted. Its second beat goes up
+  // gap axi_clk edges after the first one is taken.
+  task automatic add_stream_write(logic [11:0] address, logic [31:0] data, int order, int gap, int raise);
+    stream_address[stream_count] = address;
+    stream_data[stream_count] = data;
+    stream_order[stream_count] = order;
+    stream_gap[stream_count] = gap;
+    stream_raise[stream_count] = raise;
+    stream_count++;
+  endtask
+
+  function automatic string stream_name(int index);
+    string order;
+    order = "together";
+    if (stream_order[index] == ADDRESS_FIRST) order = "address first";
+    if (stream_order[index] == DATA_FIRST) order = "data first";
+    return $sformatf("write %0d (awaddr %h, wdata %h, %s)", index, stream_address[index], stream_data[index], order);
+  endfunction
+
+  // The core reset is placed so that edge L, STREAM_OPEN cycles in, is the
+  // last one before cycle f+2. With between set f is L-1 and ends between two
+  // axi_clk edges, otherwise f is L. The key write is the one under test.
+  task automatic stream_across_reset(bit between, int key);
+    int start;
+    int open;
+    int first;
+    int last;
+    int edge_cycle;
+    int current;
+    int accepted;
+    int answered;
+    int quiet;
+    int first_after;
+    int address_edge[8];
+    int data_edge[8];
+    int raised_edge[8];
+    int accept_edge[8];
+    int answer_edge[8];
+    int read_index;
+    logic [11:0] read_up;
+    logic [11:0] read_address[$];
+    logic [31:0] read_expected[$];
+    bit read_judged[$];
+    int read_edge[$];
+    bit address_handshake;
+    bit data_handshake;
+    bit read_handshake;
+    bit response_handshake;
+    bit read_returned;
+    bit reading;
+    string name;
+
+    axi_wait_edge();
+    start = cycle;
+    open = start + STREAM_OPEN;
+    first = between ? open - 1 : open;
+    last = first + 7;
+    name = $sformatf("core reset in cycles %0d to %0d, f %s", first, last,
+                     between ? "between axi_clk edges" : "at an axi_clk edge");
+    for (int index = 0; index < stream_count; index++) begin
+      address_edge[index] = -1;
+      data_edge[index] = -1;
+      raised_edge[index] = -1;
+      accept_edge[index] = -1;
+      answer_edge[index] = -1;
+    end
+    current = 0;
+    accepted = 0;
+    answered = 0;
+    quiet = 0;
+    first_after = -1;
+    read_index = 0;
+    reading = 1;
+    master_bready = 1'b1;
+    master_rready = 1'b1;
+
+    fork
+      begin
+        wait_for_cycle(first - 1);
+        core_reset(8);
+      end
+      for (int edge_index = 0; edge_index < 160 && quiet < 4; edge_index++) begin
+        if (edge_index > 0) axi_wait_edge();
+        edge_cycle = cycle;
+        address_handshake = axi_awvalid === 1'b1 && sample_awready === 1'b1;
+        data_handshake = axi_wvalid === 1'b1 && sample_wready === 1'b1;
+        read_handshake = axi_arvalid === 1'b1 && sample_arready === 1'b1;
+        response_handshake = sample_bvalid === 1'b1 && axi_bready === 1'b1;
+        read_returned = sample_rvalid === 1'b1 && axi_rready === 1'b1;
+
+        // no beat at the edges that end cycles f+2 to r+2
+        if (edge_cycle >= first + 2 && edge_cycle <= last + 2) begin
+          if (address_handshake)
+            mismatch($sformatf("%s: address beat of %s taken at the axi_clk edge that ends cycle %0d (f+%0d)", name,
+                               stream_name(current), edge_cycle, edge_cycle - first));
+          if (data_handshake)
+            mismatch($sformatf("%s: data beat of %s taken at the axi_clk edge that ends cycle %0d (f+%0d)", name,
+                               stream_name(current), edge_cycle, edge_cycle - first));
+          if (read_handshake)
+            mismatch($sformatf("%s: read of %h taken at the axi_clk edge that ends cycle %0d (f+%0d)", name, read_up,
+                               edge_cycle, edge_cycle - first));
+        end
+        if (edge_cycle > last + 2 && first_after < 0 && (address_handshake || data_handshake || read_handshake))
+          first_after = edge_cycle;
+
+        // one response per accepted write, never at the edge that accepts it
+        if (response_handshake) begin
+          if (answered >= accepted) begin
+            mismatch($sformatf("%s: axi_bvalid at the edge that ends cycle %0d with no accepted write waiting", name,
+                               edge_cycle));
+          end else begin
+            answer_edge[answered] = edge_cycle;
+            if (sample_bresp !== 2'b00)
+              mismatch($sformatf("%s: response %b to %s", name, sample_bresp, stream_name(answered)));
+            answered++;
+          end
+        end
+
+        // one data beat per accepted read
+        if (read_returned) begin
+          if (read_address.size() == 0) begin
+            mismatch($sformatf("%s: axi_rvalid at the edge that ends cycle %0d with no accepted read waiting", name,
+                               edge_cycle));
+          end else begin
+            logic [11:0] address;
+            logic [31:0] expected;
+            int taken;
+            address = read_address.pop_front();
+            expected = read_expected.pop_front();
+            taken = read_edge.pop_front();
+            if (read_judged.pop_front() && sample_rdata !== expected)
+              mismatch($sformatf("%s: read of %h taken at the edge that ends cycle %0d returns %h, expected %h", name,
+                                 address, taken, sample_rdata, expected));
+            if (sample_rresp !== 2'b00) mismatch($sformatf("%s: read response %b from %h", name, sample_rresp, address));
+          end
+        end
+
+        // write beats
+        if (address_handshake) begin
+          address_edge[current] = edge_cycle;
+          master_awvalid = 1'b0;
+        end
+        if (data_handshake) begin
+          data_edge[current] = edge_cycle;
+          master_wvalid = 1'b0;
+        end
+        if (current < stream_count && address_edge[current] >= 0 && data_edge[current] >= 0) begin
+          accept_edge[current] = edge_cycle;
+          accepted++;
+          write_pending = 1;
+          write_pending_address = stream_address[current];
+          write_pending_data = stream_data[current];
+          write_pending_strobe = 4'hF;
+          current++;
+        end
+
+        // second beat of a split write
+        if (current < stream_count && stream_order[current] != BEATS_TOGETHER) begin
+          int taken;
+          taken = (stream_order[current] == ADDRESS_FIRST) ? address_edge[current] : data_edge[current];
+          if (taken >= 0 && edge_cycle >= taken + 2 * stream_gap[current]) begin
+            if (stream_order[current] == ADDRESS_FIRST) master_wvalid = 1'b1;
+            else master_awvalid = 1'b1;
+          end
+        end
+
+        // next write, which may go up before the one ahead of it is answered
+        if (current < stream_count && raised_edge[current] < 0 && edge_cycle >= start + stream_raise[current]) begin
+          raised_edge[current] = edge_cycle;
+          master_awaddr = stream_address[current];
+          master_wdata = stream_data[current];
+          master_wstrb = 4'hF;
+          master_awvalid = stream_order[current] != DATA_FIRST;
+          master_wvalid = stream_order[current] != ADDRESS_FIRST;
+        end
+
+        // reads, a new one up as soon as the last is taken
+        if (read_handshake) begin
+          read_address.push_back(read_up);
+          read_expected.push_back(model.read_register(read_up));
+          read_judged.push_back(read_up == REG_ID || edge_cycle < first || edge_cycle > last + 2);
+          read_edge.push_back(edge_cycle);
+          master_arvalid = 1'b0;
+        end
+        if (reading && answered == stream_count && edge_cycle > last + 16) reading = 0;
+        if (reading && master_arvalid !== 1'b1) begin
+          case (read_index % 4)
+            0: read_up = REG_ID;
+            1: read_up = REG_IRQ_ENABLE;
+            2: read_up = REG_LANE_EN;
+            default: read_up = REG_DERR_LANES;
+          endcase
+          read_index++;
+          master_araddr = read_up;
+          master_arvalid = 1'b1;
+        end
+        if (!reading && master_arvalid !== 1'b1 && read_address.size() == 0) quiet++;
+      end
+    join
+
+    // nothing hangs
+    for (int index = 0; index < stream_count; index++) begin
+      if (answer_edge[index] < 0)
+        mismatch($sformatf("%s: %s not answered (address beat at %0d, data beat at %0d)", name, stream_name(index),
+                           address_edge[index], data_edge[index]));
+    end
+    if (read_address.size() > 0)
+      mismatch($sformatf("%s: read of %h taken at %0d never answered", name, read_address[0], read_edge[0]));
+    if (reading || master_arvalid === 1'b1 || master_awvalid === 1'b1 || master_wvalid === 1'b1)
+      mismatch($sformatf("%s: stream still running at cycle %0d", name, cycle));
+    master_awvalid = 1'b0;
+    master_wvalid = 1'b0;
+    master_arvalid = 1'b0;
+
+    // The reset rises in cycle r+1, and a transfer must be taken within eight cycles.
+    if (first_after < 0 || first_after > last + 8)
+      mismatch($sformatf("%s: first beat after the reset taken at the edge that ends cycle %0d, later than r+8",
+                         name, first_after));
+
+    // The key write is only a test of the window if it reached the slave as planned.
+    if (stream_order[key] == BEATS_TOGETHER && raised_edge[key] != open)
+      mismatch($sformatf("%s: %s went up after the edge that ends cycle %0d, not after L (%0d)", name,
+                         stream_name(key), raised_edge[key], open));
+    if (stream_order[key] == ADDRESS_FIRST && address_edge[key] > open)
+      mismatch($sformatf("%s: first beat of %s taken at %0d, after L (%0d)", name, stream_name(key),
+                         address_edge[key], open));
+    if (stream_order[key] == DATA_FIRST && data_edge[key] > open)
+      mismatch($sformatf("%s: first beat of %s taken at %0d, after L (%0d)", name, stream_name(key), data_edge[key],
+                         open));
+    $display("NOTE %s, L %0d: %s address beat at %0d, data beat at %0d, answered at %0d, first beat after the reset at %0d",
+             name, open, stream_name(key), address_edge[key], data_edge[key], answer_edge[key], first_after);
+  endtask
+
+  // One stream per case and phase. The writes before the key write are lost
+  // in the reset, and the key write and those after it must act.
+  task automatic reset_streams();
+    for (int between = 0; between < 2; between++) begin
+      for (int order = BEATS_TOGETHER; order <= DATA_FIRST; order++) begin
+        logic [31:0] key_data;
+        key_data = (order == BEATS_TOGETHER) ? 32'h13 : (order == ADDRESS_FIRST) ? 32'h16 : 32'h0A;
+        stream_count = 0;
+        add_stream_write(REG_IRQ_ENABLE, 32'h1F, BEATS_TOGETHER, 0, 0);
+        add_stream_write(REG_LANE_EN, 32'h00FF, ADDRESS_FIRST, 1, 0);
+        add_stream_write(REG_IRQ_ENABLE, 32'h07, DATA_FIRST, 1, 0);
+        add_stream_write(REG_IRQ_ENABLE, key_data, order, 0, (order == BEATS_TOGETHER) ? STREAM_OPEN : STREAM_OPEN - 2);
+        add_stream_write(REG_LANE_EN, 32'h0F0F, BEATS_TOGETHER, 0, 0);
+        add_stream_write(12'h030, 32'hFFFFFFFF, ADDRESS_FIRST, 1, 0);
+        add_stream_write(REG_IRQ_STATUS, 32'h1F, DATA_FIRST, 0, 0);
+        stream_across_reset(bit'(between), 3);
+        tick(8);
+        check_written(REG_IRQ_ENABLE, key_data, $sformatf("IRQ_ENABLE after %s written across a core reset",
+                                                          stream_name(3)));
+        check_written(REG_LANE_EN, 32'h0F0F, "LANE_EN written after a core reset");
+        check_all_registers();
+      end
+    end
+  endtask
+
   // the resets at their minimum lengths, together and alone, from any state
   task automatic test_reset_min();
     logic request;
@@ -2311,6 +2584,9 @@ module xru_tb;
       write_register(REG_IRQ_ENABLE, 32'h01);
       check_all_registers();
     end
+
+    // AXI writes and reads back to back across a core reset, in both phases
+    reset_streams();
   endtask
 
   // memory BIST through the TAP
