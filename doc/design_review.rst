@@ -406,3 +406,53 @@ apart. ``DERR_LANES`` equals the register of ECO 1. Two faults were shown.
      - testbench ``reset_min`` (AXI beats across a core reset in both phases
        of ``axi_clk``), sign-off fault ``axi_beat_in_core_reset``
      - closed
+
+Release 1.3 review
+------------------
+
+The mend of finding 28 in the AXI slave and the changed sentences of the
+specification were read against the interface specification and the plan,
+with the RTL, by a reviewer who had no part in them, and driven in the
+reviewer's own simulations of the whole top: 20,000 to 30,000 core resets a
+run in both phases of ``axi_clk``, with random beat order, ``axi_bready``,
+``axi_rready`` and ``axi_rst_n``. No beat was taken at an edge where the
+register bank was in reset, the readies were 0 from ``f+1`` or ``f+2``
+through ``r+3``, and every write acted once. The ``tile_replay`` sentence and
+the three texts on the BIST status bits were found exactly true. Three faults
+were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 20 8
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 29. With the slave's old reset line put back, every reset and
+       register run of the testbench still passed. The loop of
+       ``reset_min`` never offered a beat at ``f+2``, and its check of
+       ``IRQ_ENABLE`` took either value.
+     - serious
+     - ``reset_min`` now drives AXI traffic back to back across six core
+       resets and fails on any beat at the edges that end ``f+2`` to
+       ``r+2`` (doc/testbench.rst, AXI traffic across a core reset).
+     - testbench ``reset_min``, sign-off fault ``axi_beat_in_core_reset``
+     - closed
+   * - 30. The plan's resets paragraph gave only the pipelined core reset,
+       not the slave's own path from the pin to an ``axi_clk`` flop.
+     - minor
+     - The plan now names that path and its budget.
+     - plan, Clocks and resets
+     - closed
+   * - 31. A START whose synchronized bit rises in cycles ``f+2`` to
+       ``r+3`` of a core reset starts no test, since the history flop
+       leaves the reset at 1, and the specification did not say so.
+     - minor
+     - No RTL change: the TDR is not in reset, keeps START and shows it,
+       and the history flop is reset to 1 so that a START that powers up
+       as 1 never starts a test. The specification now says that START
+       must be written to 0 and then to 1 after such a reset.
+     - interface specification, Test data register and memory BIST
+     - closed

@@ -371,7 +371,10 @@ TDR takes capture, shift and update from the first ``tck`` cycle after
 The core side synchronizes START and starts a test only on a change from 0 to
 1 of the synchronized bit. The flop that remembers the previous value is
 reset to 1 by ``core_rst_n``, so a START that powers up as 1 (``tck`` parked
-and no ``tap_rst_n``), or stays 1 across a core reset, never starts a test. A
+and no ``tap_rst_n``), or stays 1 across a core reset, never starts a test.
+Nor does a START whose synchronized bit rises in cycles ``f+2`` to ``r+3`` of
+a core reset (see Resets), so START written to 1 during a core reset must be
+written to 0 and then to 1 once the reset has ended. A
 second test needs START written to 0 and then to 1. A change from 0 to 1
 while a test runs is ignored, and MASK is taken when a test starts. START
 passes a two-flop synchronizer, so a test starts within four ``core_clk``

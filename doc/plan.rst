@@ -344,7 +344,10 @@ is not balanced with the others.
 
 Resets are synchronous and active low, one per domain. ``core_rst_n`` is
 registered twice in the top, and the second stage feeds both the top's logic
-and the partitions, which register it once more. ``axi_rst_n`` and
+and the partitions, which register it once more. The AXI slave also takes
+the pin itself on an ``axi_clk`` edge, so that its readies fall before the
+register bank enters reset (a timed path between the related clocks, under
+the pin's ``core_clk`` budget). ``axi_rst_n`` and
 ``tap_rst_n`` are registered on entry in their own domains. Only control state
 is reset, not the wide data registers. The minimum lengths and what each reset
 clears are in the Ocarina-XRU interface specification, section Resets.
