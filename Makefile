@@ -37,7 +37,7 @@ ci: signoff-early-checks part-check-floorplan part-equiv part-early top-early to
 # the target, because its GDS and DEF are not the files that the runs judged;
 # it also stops on any missing input. So every view is of the signed-off layout.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE := 1.2
+HANDOFF_RELEASE := 1.3
 HANDOFF_TOP_BUILD := $(BUILD)/xru_top
 HANDOFF_TOP_RUN ?= $(BUILD)/signoff/xru_top
 HANDOFF_ABSTRACT := top-abstract
