@@ -22,10 +22,9 @@ Results
 -------
 
 The figures below come from ``make own-checks`` on the layout of commit
-``4dbfdef``, release 1.2, after its whole sign-off runs (runs/release_1_2.rst,
-runs/excerpts/release_1_2_own_checks.txt). Every check passed. Those of the
-first 1.2 layout (``14650fc``) and of releases 1.0 and 1.1 are in their
-release records.
+``22e5f56``, release 1.3, as the last step of its ``make signoff`` run
+(runs/release_1_3.rst, runs/excerpts/release_1_3_own_checks.txt). Every
+check passed. Those of releases 1.0 to 1.2 are in their release records.
 
 ==================  ===========================  ===============  ========
 Target              Figure                       Limit            Measured
@@ -35,29 +34,27 @@ check-scan-shift    scan_chain_flops, unit       every scan flop  50,842
 check-scan-shift    scan_broken_chains           0                0
 check-four-state    four_state_unknown_samples   0                0
 check-flat-timing   flat_setup_inside_SS_ps      0 or more        70.0
-check-flat-timing   flat_setup_crossing_SS_ps    0 or more        76.3
-check-flat-timing   flat_setup_top_SS_ps         0 or more        37.9
-check-flat-timing   flat_setup_unit_SS_ps        0 or more        37.9
+check-flat-timing   flat_setup_crossing_SS_ps    0 or more        78.8
+check-flat-timing   flat_setup_top_SS_ps         0 or more        31.8
+check-flat-timing   flat_setup_unit_SS_ps        0 or more        31.8
 check-flat-timing   flat_hold_inside_FF_ps       0 or more        6.5
-check-flat-timing   flat_hold_crossing_FF_ps     0 or more        0.2
-check-flat-timing   flat_hold_top_FF_ps          0 or more        3.1
-check-skew          clock_spine_spread_SS_ps     60 or less       35.7
-check-skew          clock_spine_spread_FF_ps     60 or less       8.0
-check-skew          clock_insertion_max_SS_ps    none             476.3
-check-skew          clock_insertion_max_FF_ps    none             298.3
+check-flat-timing   flat_hold_crossing_FF_ps     0 or more        6.7
+check-flat-timing   flat_hold_top_FF_ps          0 or more        7.4
+check-skew          clock_spine_spread_SS_ps     60 or less       47.4
+check-skew          clock_spine_spread_FF_ps     60 or less       20.7
+check-skew          clock_insertion_max_SS_ps    none             488.4
+check-skew          clock_insertion_max_FF_ps    none             306.7
 check-utilization   partition_utilization_pct    52 to 56         55.5
 check-utilization   channel_width_max_um         10 or less       8.01
 check-slvt          slvt_share_unit_pct          28 or less       0.0
-check-ir-hierarchy  ir_drop_unit_VDD_pct         3 or less        2.290
-check-ir-hierarchy  ir_drop_unit_VSS_pct         3 or less        2.297
+check-ir-hierarchy  ir_drop_unit_VDD_pct         3 or less        2.297
+check-ir-hierarchy  ir_drop_unit_VSS_pct         3 or less        2.301
 ==================  ===========================  ===============  ========
 
-Flat hold at FF is thin: +0.2 ps from ``scan_in[2]`` into a scan input of
-``u_part0`` (sign-off reads that path at +6.2 ps with the partition's view)
-and +3.1 ps on the top's ``xchg_in`` paths. Flat timing takes the ports'
-reference arrival over the flat unit's registers, 12 ps earlier at FF than
-the top's own timing does, so port paths read that much worse here. The
-first 1.2 layout read +13.1 and +12.6 ps.
+Flat hold at FF is +6.5 ps at worst, inside the partitions, and +6.7 ps
+across their boundary. Flat timing takes the ports' reference arrival over
+the flat unit's registers, earlier at FF than the top's own timing does, so
+port paths read a few picoseconds worse here than in sign-off (+9.9 ps).
 
 The earlier routed runs failed two of these. Flat setup at SS missed by up to
 234 ps on the broadcast into partitions 0 and 4, which the partition's hold

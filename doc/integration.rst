@@ -10,12 +10,13 @@ outline, so the chip routes nothing across the unit, and the unit takes its
 supply on M8 and M9 from the bumps above it. What the unit does at its pins is
 given in the Ocarina-XRU interface specification.
 
-Release 1.2 is laid out anew from the RTL, which now holds the
-``DERR_LANES`` register of release 1.1 and mends its write slave and its BIST
-status capture. Its outline, clocks, port budgets and bumps are those of 1.1,
-and its top's M5 straps are twice as dense (Power below); its pins and clock
-insertion delays come from the new layout, as the generated tables below give
-them (Sign-off status below).
+Release 1.3 is laid out anew from the RTL, whose AXI slave now takes no beat
+while the register bank is in a core reset. Its outline, clocks, port
+budgets, grid and bumps are those of 1.2; its pins and clock insertion delays
+come from the new layout, as the generated tables below give them (Sign-off
+status below). The pin placer put ``core_rst_n`` beside the AXI pins, since
+the slave now takes it: it moved along the west edge from 113.9 to 169.9 um,
+and some other west and east pins moved along their edges by up to about 20 um.
 
 Pins
 ----
@@ -296,12 +297,14 @@ checks, with the one listed miss on reading the activity with the timing
 views (see Reading the virus activity). Their figures are in their release
 records.
 
-Release 1.2's layout is that of commit ``4dbfdef``. Its partition passes the
-run under the release bars, and its top the whole sign-off run (SIGNOFF PASS,
-30 checks); the top's run under the release bars has not been made yet. At the
-top, setup at SS is +38.1 ps and hold at FF +6.2 ps in every mode, and the
-static IR drop at the virus load is 1.62% on VDD and 1.65% on VSS.
-``make handoff`` gathered its views and passed every read-back check but the
-listed miss of every release (Reading the virus activity). The generated
-tables on this page come from the abstract views of that layout, and the
-README and the release record give the details and what is still open.
+Release 1.3's layout is that of commit ``22e5f56``. One ``make signoff``
+run from a clean clone, with each level's run under the release bars, gave
+SIGNOFF PASS for the partition (28 checks) and the top (31 checks), and the
+project's own checks passed. At the top, setup at SS is +32.0 ps and hold at
+FF +9.9 ps in every mode, and the static IR drop at the virus load is 1.63%
+on VDD and 1.66% on VSS. ``make handoff`` gathered its views and passed every
+read-back check but the listed miss of every release (Reading the virus
+activity). The generated tables on this page come from the abstract views of
+that layout, and the README and the release record give the details and what
+is still open. Release 1.2 (``4dbfdef``) passed the top's whole run but was
+not run under the release bars.

@@ -41,3 +41,4 @@ top_1_2,14650fc,xru_top,final,36.8,0.0,9.9,85,0,9923.2,44.7,hold stage at a 10 p
 top_1_2_lines6,uncommitted,xru_top,final,27.2,0.0,6.4,,0,,,six trunk lines over 56% of each band: signoff power and ir with partitions at 15.7 mW read VDD 1.63% VSS 1.797%; the hold stage hit its 1000-endpoint cap (1405 buffers); not in the flow
 top_1_2_m5m6,uncommitted,xru_top,final,20.3,0.0,9.6,411,0,10290.2,44.9,M5 and M6 straps at 2.7 um pitch (run at 4 threads): the hold stage buffered 857 inputs (1021 buffers); signoff power and ir with partitions at 15.7 mW read VDD 1.62% VSS 1.65% and 384.8 mW; not in the flow
 top_1_2_m5,4dbfdef,xru_top,final,37.9,0.0,12.6,140,0,10170.8,44.8,M5 straps at 2.7 um pitch; the hold stage buffered 1 input; signoff power and ir with partitions at 15.7 mW read VDD 1.62% VSS 1.65% (worst at the partitions' pins) and 372.5 mW; the release 1.2 layout
+top_1_3,22e5f56,xru_top,final,31.8,0.0,10.0,124,0,10223.8,44.8,AXI slave takes core_rst_n at the pin as well; the hold stage buffered 19 inputs (12 xchg_in registers and 7 scan inputs of u_part0); signoff --release SIGNOFF PASS (setup +32.0 ps at SS hold +9.9 ps at FF IR VDD 1.63% VSS 1.66% 373.4 mW); the release 1.3 layout

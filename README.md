@@ -19,23 +19,24 @@ lower row mirrored so that every partition's south edge faces the spine, the
 SRAM pairs upright in the spine with the broadcast trunks in the bands beside
 them, and the exchange port registers in the east fence.
 
-**Release 1.2, whose layout is that of commit `4dbfdef`, is signed off:
-the top's whole sign-off run gave SIGNOFF PASS (30 checks) and the
-partition's run under the release bars SIGNOFF PASS (28 checks). The top's
-run under the release bars has not been made yet; release 1.1, commit
-`fb4b039`, is the last release signed off under those bars and handed off.**
-Release 1.2 mends two faults of release 1.1 in the RTL: an AXI
-write whose address and data beats came in different cycles was lost and its
-master hung, and a TDR capture just after a start or a core reset could read
-DONE 1 with FAIL 0 after a failed test. The `DERR_LANES` register that ECO 1
-added to release 1.1 is now in the RTL, and the top is laid out anew from it
-by the top's own flow (runs/release_1_2.rst). The partition did not change.
-The top's first layout (`14650fc`) missed the static IR-drop limit on VSS
-(1.85% against 1.8%); with its M5 straps at 2.7 um pitch, as in the
-partition, the layout of `4dbfdef` reads 1.62% on VDD and 1.65% on VSS. On
-that layout the top's whole run (with `--record`, which wrote its figures to
-runs/signoff.csv) passed every check, two DRC draws with other seeds passed,
-and the project's own checks passed. signoff/pending is empty.
+**Release 1.3, whose layout is that of commit `22e5f56`, is signed off:
+one `make signoff` run from a clean clone, with each level's run under the
+release bars, gave SIGNOFF PASS for the partition (28 checks) and for the
+top (31 checks, the recorded figures among them), and the project's own
+checks passed (runs/release_1_3.rst).** Release 1.3 mends the AXI slave,
+which took address, data and read beats in the first cycles of a core reset,
+so that a write presented there reached the register bank in reset and was
+answered but lost: the slave now takes `core_rst_n` at the pin as well as
+after the reset pipeline, and takes no beat while the bank is in reset. The
+top is laid out anew from that RTL by its own flow; the partition did not
+change.
+
+Release 1.2 (layout of `4dbfdef`, runs/release_1_2.rst) mended two faults of
+release 1.1 (a write whose address and data beats came in different cycles,
+and a TDR capture just after a start or a core reset) and moved the
+`DERR_LANES` register of ECO 1 into the RTL. Its top passed the whole
+sign-off run with `--record`, whose figures runs/signoff.csv holds, but was
+never run under the release bars; release 1.3 replaces it.
 
 Release 1.1 (runs/release_1_1.rst) and release 1.0 (commit `1848930`,
 runs/release_1_0.rst) were signed off under the release bars and handed
@@ -46,43 +47,42 @@ the build and CI, and run at `fb4b039`.
 
 ## Targets and results
 
-The figures are of release 1.2's layout (commit `4dbfdef`), from the whole
-sign-off runs and `make own-checks` listed in runs/release_1_2.rst (Sign-off
-of the layout of 4dbfdef), with excerpts in runs/excerpts/release_1_2_*.txt. The partition's figures are
-those of releases 1.0 and 1.1, unchanged. Release 1.1's figures are in
-runs/release_1_1.rst, and the two are set side by side in
-runs/release_1_2.rst.
+The figures are of release 1.3's layout (commit `22e5f56`), from the
+`make signoff` run listed in runs/release_1_3.rst, with excerpts in
+runs/excerpts/release_1_3_*.txt. The partition's figures are those of every
+release since 1.0, unchanged. Release 1.2's figures are set beside them in
+runs/release_1_3.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition whole run, SIGNOFF PASS |
-| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +38.1 ps at SS, +207.0 at TT, +239.1 at FF; hold +37.5 at SS, +19.9 at TT, +6.2 at FF (from `scan_in[2]` into `u_part0`); the same in func, shift and bist, and shift setup 4.35 ns (54 items) | top whole run, `slack` passes |
-| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 269.4 ps at SS on a scan-enable pin of an event port (19 of 19 items) | top whole run |
-| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 35.1 ps at worst of 5,092 pins; port registers within 20.3 ps of the mean (47.2 allowed) | top whole run |
-| Flat timing across the hierarchy | no negative slack | setup +37.9 ps at SS, hold +0.2 ps at FF (`scan_in[2]` into `u_part0`) | `make check-flat-timing` |
-| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 35.7 ps at SS, 8.0 ps at FF | `make check-skew` |
-| Port budgets | xchg 424/472 ps, tile 377 ps, AXI 755 ps, TCK 20 ns | in the constraints of every mode; sign-off's sdc and constrained checks pass at both levels | whole runs |
-| Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | testbench `+test=workload` (whole runs) |
+| Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition's run under the release bars, SIGNOFF PASS |
+| Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +32.0 ps at SS, +185.6 at TT, +221.0 at FF; hold +30.4 at SS, +24.3 at TT, +9.9 at FF (from `xchg_in[359]` to its port register); the same in func, shift and bist, and shift setup 4.33 ns (54 items) | top's run under the release bars, `slack` passes |
+| Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 271.4 ps at SS on a scan-enable pin of an exchange port register (19 of 19 items) | top's run |
+| Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 33.5 ps at worst of 5,092 pins; port registers within 21.2 ps of the mean (47.2 allowed) | top's run |
+| Flat timing across the hierarchy | no negative slack | setup +31.8 ps at SS, hold +6.5 ps at FF (inside the partitions; +6.7 across their boundary, +7.4 at the top) | `make check-flat-timing` |
+| Spread of clock arrival between the spine's ends | at most 60 ps at SS and FF | 47.4 ps at SS, 20.7 ps at FF | `make check-skew` |
+| Port budgets | xchg 424/472 ps, tile 377 ps, AXI 755 ps, TCK 20 ns | in the constraints of every mode; sign-off's sdc and constrained checks pass at both levels | both runs |
+| Send and receive throughput | 1 word per lane per cycle | 1.0000 and 1.0000 | testbench `+test=workload` (both runs) |
 | Receive latency, pin to tile register | at most 6 cycles | 6 | testbench `+test=workload` |
 | Partition utilization | 54% | 55.5% routed | `make check-utilization` |
 | Channels between partitions | at most 10 um | 8.01 um | `make check-utilization` |
 | SLVT share | at most 28% of cells | 0% at both levels | `make check-slvt` |
-| Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19%; 15.7 mW | partition whole run |
-| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.62%, VSS 1.65% (11.3 and 11.6 mV, at the partitions' supply pins); 372.5 mW for the unit | top whole run |
-| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.29%, VSS 2.30% | `make check-ir-hierarchy` on both whole runs |
-| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | top whole run |
+| Static IR drop, partition | 0.6% per rail at the virus load | VDD 0.21%, VSS 0.19%; 15.7 mW | partition's run |
+| Static IR drop, top | 1.8% per rail at the virus load | VDD 1.63%, VSS 1.66% (11.4 and 11.6 mV, at the partitions' supply pins); 373.4 mW for the unit | top's run |
+| Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.30%, VSS 2.30% | `make check-ir-hierarchy` on both runs |
+| Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | top's run |
 | Scan | every flop on a chain | 50,842 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
-| DRC | no marker beyond a stock block's | 0 judged markers at both levels (325 of 1,625 windows at the top, and 0 in each of two draws of 325 more with seeds 2 and 3); LVS clean (0 shorts, 0 of 75,343 nets open at the top) | whole runs |
-| Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition whole run |
-| Cells, top | 16,000 (estimate) | 18,062 synthesized, 67,965 routed | top whole run |
-| Cells, unit | 192,000 (estimate) | 201,997 routed | both whole runs |
-| Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% and 100% (top, 30 of 30 and 20 of 20), eight planted faults caught (the two release 1.1 behaviours and six of `DERR_LANES`); 100% lines and branches at both levels | whole runs |
+| DRC | no marker beyond a stock block's | 0 judged markers at both levels (325 of 1,625 windows at the top); LVS clean (0 shorts, 0 of 75,961 nets open at the top) | both runs |
+| Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition's run |
+| Cells, top | 16,000 (estimate) | 18,052 synthesized, 68,583 routed | top's run |
+| Cells, unit | 192,000 (estimate) | 202,615 routed | both runs |
+| Mutants and coverage | 85% and 70% caught; 90% lines and branches | 93% and 90% (partition), 100% and 100% (top, 30 of 30 and 20 of 20), nine planted faults caught (the release 1.2 slave, the two release 1.1 behaviours and six of `DERR_LANES`); 100% lines and branches at both levels | both runs |
 
 The requirements count each SRAM at 4 mW, an estimate, taking its abstract
 model to have no power. Its Liberty does carry pin power and leakage, about
 3.2 mW at the virus load, and sign-off adds the 4 mW of its limits to that, so
 each SRAM counts at about 7.2 mW in the power and IR-drop figures, and the
-unit's 372.5 mW holds about 26 mW more than the requirements' count.
+unit's 373.4 mW holds about 26 mW more than the requirements' count.
 Paths through the SRAMs rest on its typical-only timing view, which the
 constraints derate by 10% each way. Power and IR drop are taken over one
 phase's sending window of the workload run, the virus load.
@@ -96,41 +96,34 @@ routed cells are the broadcast's repeaters, setup repair and hold buffers
 ## Closed and open
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), the replay
-protocol model-checked in Murphi (`make model`), the RTL with the two mends
-of release 1.2, the self-checking testbench with its reference model and the
-tests of both mends (each failed on the release 1.1 RTL, and sign-off plants
-both 1.1 behaviours as faults that the bench catches), constraints by mode
-for both levels, the flow of both levels to GDS with scan chains and lock-up
-latches, the partition's release run and the top's whole sign-off run on the
-1.2 layout (SIGNOFF PASS), with the figures recorded in runs/signoff.csv,
-two DRC draws with other seeds, the project's own checks on that layout
-(scan shift through every chain, four-state reset, flat timing, clock
-spread, utilization and channels, SLVT share, IR drop across the hierarchy),
-`make handoff` of the 1.2 views (every read-back check passes but the listed
-miss below), every closed row of doc/design_review.rst, the review of
-release 1.2's RTL changes by a reviewer who had no part in them, and
-releases 1.0 and 1.1 with their hand-offs.
+protocol model-checked in Murphi (`make model`), the RTL with the mends of
+releases 1.2 and 1.3, the self-checking testbench with its reference model
+and the tests of each mend (each failed on the RTL before it, and sign-off
+plants the three earlier behaviours as faults that the bench catches),
+constraints by mode for both levels, the flow of both levels to GDS with
+scan chains and lock-up latches, one `make signoff` run from a clean clone
+on the 1.3 layout with both levels under the release bars (SIGNOFF PASS) and
+the project's own checks on it (scan shift through every chain, four-state
+reset, flat timing, clock spread, utilization and channels, SLVT share, IR
+drop across the hierarchy), `make handoff`
+of the 1.3 views (every read-back check passes but the listed miss below),
+every closed row of doc/design_review.rst, the reviews of the RTL changes of
+releases 1.2 and 1.3 by reviewers who had no part in them, and releases 1.0
+and 1.1 with their hand-offs.
 
 Open:
 
-- The top's run under the release bars (`TOP_SIGNOFF_FLAGS=--release`) on
-  the 1.2 layout has not been made. It compares the figures that the whole
-  run recorded and needs about three hours.
-- Hold at FF is thinner than on the first 1.2 layout: +6.2 ps in sign-off
-  (was +9.8), on `scan_in[2]` into the scan input of `u_part0`, a partition
-  input that the top's routed hold stage does not buffer, and +0.2 ps on that
-  path in the project's flat timing (runs/release_1_2.rst).
+- Hold at FF is +9.9 ps in sign-off, from `xchg_in[359]` to its port
+  register, with the 8 ps hold uncertainty of the constraints inside it, and
+  flat timing reads +6.5 ps inside the partitions. The routed hold stage
+  keeps a 10 ps margin by the flow's own timing, which read the partitions'
+  scan inputs up to 6 ps better than sign-off on the 1.2 layout.
 - The hand-off SDC of releases 1.0 and 1.1 wrote each output budget with the
   reference register's early clock arrival for -max and its late one for
   -min, the opposite of how the timer counts a reference pin, so their
   output budgets are tighter than the ones signed off by the spread between
-  the two (46 ps at TT on the 1.2 layout). The 1.2 hand-off writes them as
-  the timer counts them; the earlier hand-offs were not made again.
-- Found by the 1.2 review (doc/design_review.rst, finding 28), since release
-  1.0: a write whose beats are taken at the edge that ends cycle `f+2` of a
-  core reset reaches the register bank in reset and is answered but lost. The
-  specification allows it, and the requirements say that no port accepts a
-  transfer while the logic behind it is in reset.
+  the two (46 ps at TT on the 1.2 layout). The hand-offs since 1.2 write them
+  as the timer counts them; the earlier hand-offs were not made again.
 - One listed miss of the hand-off, in every release: read with the timing
   views of the partitions and SRAMs, OpenSTA keeps only about 80% of the
   unit's activity entries (159,666 of 199,344 for 1.1), because its activity
@@ -143,7 +136,7 @@ Open:
   whose own power is about half of the unit's, and the partition's hold at FF
   is +2.2 ps.
 
-signoff/pending is empty: sign-off knows no miss on the 1.2 layout.
+signoff/pending is empty: sign-off knows no miss on the 1.3 layout.
 
 ## Rebuilding
 
@@ -172,7 +165,7 @@ Build products go to `build/`. A stage is redone when the content of its
 inputs changes (sums kept beside its products in `build/`), not when a
 checkout gives its scripts new dates, so a fresh clone on a built folder
 rebuilds nothing. The top's whole sign-off needs about 20 GB of memory and
-about three hours; run nothing else heavy beside it.
+about two hours at 12 cores (116 minutes for release 1.3); run nothing else heavy beside it.
 
 The project needs the installed `signoff` command (only its SIGNOFF PASS
 counts as signed off), the ASAP7 platform of OpenROAD-flow-scripts under
