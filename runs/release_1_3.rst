@@ -131,6 +131,12 @@ every mode, and the new path from the ``core_rst_n`` pin to
 drop is at the partitions' supply pins, 11.4 mV on VDD at ``u_part2`` and
 11.6 mV on VSS at ``u_part3``.
 
+The partition's run read what its run of 1.2 read on the same layout (its
+DEF and synthesis netlist are equal byte for byte): setup +22.1, +112.4 and
++158.5 ps at SS, TT and FF, and hold +14.0, +16.3 and +2.2 ps. The README
+gave +51.5 and +66.4 ps for setup at TT and FF, figures of neither run; it
+now gives these.
+
 The project's own checks all passed. Flat hold at FF reads +6.5 ps inside
 the partitions, +6.7 ps across their boundary and +7.4 ps at the top (1.2:
 +6.5, +0.2 and +3.1), since the hold stage now buffered the scan inputs of

@@ -26,7 +26,7 @@ top (31 checks, the recorded figures among them), and the project's own
 checks passed (runs/release_1_3.rst).** Release 1.3 mends the AXI slave,
 which took address, data and read beats in the first cycles of a core reset,
 so that a write presented there reached the register bank in reset and was
-answered but lost: the slave now takes `core_rst_n` at the pin as well as
+answered but lost (design review finding 28, now closed): the slave now takes `core_rst_n` at the pin as well as
 after the reset pipeline, and takes no beat while the bank is in reset. The
 top is laid out anew from that RTL by its own flow; the partition did not
 change.
@@ -55,7 +55,7 @@ runs/release_1_3.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +51.5 at TT, +66.4 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition's run under the release bars, SIGNOFF PASS |
+| Partition, core clock | 943 ps (1.06 GHz at SS), 28 ps setup and 8 ps hold uncertainty | setup +22.1 ps at SS, +112.4 at TT, +158.5 at FF; hold +14.0 at SS, +16.3 at TT, +2.2 at FF; func and shift alike | partition's run under the release bars, SIGNOFF PASS |
 | Top, core and AXI clocks | 943 ps and 1,886 ps, same uncertainty, every mode | setup +32.0 ps at SS, +185.6 at TT, +221.0 at FF; hold +30.4 at SS, +24.3 at TT, +9.9 at FF (from `xchg_in[359]` to its port register); the same in func, shift and bist, and shift setup 4.33 ns (54 items) | top's run under the release bars, `slack` passes |
 | Top, slew, capacitance and fanout | Liberty's limits (320 ps slew) | 0 pins over; worst slew 271.4 ps at SS on a scan-enable pin of an exchange port register (19 of 19 items) | top's run |
 | Top, clock pins | slew at most 60 ps at TT, port registers near the mean arrival | 33.5 ps at worst of 5,092 pins; port registers within 21.2 ps of the mean (47.2 allowed) | top's run |
