@@ -40,9 +40,11 @@ three findings are closed.
 The layout
 ----------
 
-The top's flow ran unchanged on the new RTL, in a clean clone of
-``22e5f56`` whose build folder was new and empty (``make part-final`` and
-then ``make top-final``, at 8 layout threads). Synthesis gave 18,052 cells
+The top's flow ran unchanged on the new RTL. A clean clone of ``1e7f07b``
+with a new, empty build folder built the partition (``make part-final``,
+whose inputs are the same at ``22e5f56``), was brought forward to
+``22e5f56`` and built the top (``make top-final``), at 8 layout threads.
+Synthesis gave 18,052 cells
 where 1.2 had 18,062, and the layout kept the floorplan, grid and clock
 structure of 1.2 (``runs/runs.csv``, ``top_1_3``). The pin placer, which
 places each port by the cells it connects, put ``core_rst_n`` beside the AXI
@@ -69,15 +71,19 @@ pins at +12.6 ps, above the margin, while sign-off read it at +6.2 ps.
 Sign-off
 --------
 
-In a clean clone at ``90a6392`` (the layout's commit with the tests and
-documents that followed it; between the two, nothing that the layout reads
-changed, and ``make part-final top-final`` found every stage current), with
-``build`` a link to the folder that the flow had just filled::
+In that clone, brought forward to ``90a6392`` (the layout's commit with the
+tests and documents that followed it; nothing that the layout reads changed
+between the two, and ``make part-final top-final`` found every stage
+current) and with no other change in its tree::
 
     make signoff THREADS=12 PART_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
     signoff run signoff/xru_top.toml --only drc --seed 2 --out /var/cache/r13_drc_seed2 -j 3   (after it)
     signoff run signoff/xru_top.toml --only drc --seed 3 --out /var/cache/r13_drc_seed3 -j 3   (after it)
-    make handoff THREADS=4
+    make handoff THREADS=4                                                                      (after it)
+
+The two DRC draws and the hand-off ran side by side once ``make signoff``
+had ended, the clone then at ``1523e2f``, which only names the release in
+the hand-off's manifest.
 
 ``make signoff`` ran the partition's and the top's whole runs under the
 release bars, which check the recorded figures of runs/signoff.csv and allow
@@ -92,6 +98,12 @@ xru_part, ``--release``         SIGNOFF PASS, 28 checks
 xru_top, ``--release``          SIGNOFF PASS, 31 checks, the record among them
                                 (runs/excerpts/release_1_3_xru_top.txt)
 own checks                      all pass (runs/excerpts/release_1_3_own_checks.txt)
+DRC draws, seeds 2 and 3        PASS, 0 judged markers in each, on 325 windows
+                                that each seed drew, 48 minutes each at 3 cores
+                                (runs/excerpts/release_1_3_drc_seeds.txt)
+``make handoff``                exit 0, 71 files; every read-back check passes but
+                                the listed miss (The hand-off, below), 13 minutes
+                                (runs/excerpts/release_1_3_handoff.txt)
 ==============================  ==================================================
 
 ::

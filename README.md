@@ -72,7 +72,7 @@ runs/release_1_3.rst.
 | Static IR drop of the unit | 3% per rail at 1.25 times the virus load | VDD 2.30%, VSS 2.30% | `make check-ir-hierarchy` on both runs |
 | Memory BIST through TCK | passes on the final netlist | passes: the testbench's `bist` and `bist_fault` runs on the top's final netlist in sign-off's gatesim (24 of 24 items) | top's run |
 | Scan | every flop on a chain | 50,842 flops on 16 unit chains, shifted with `core_clk` 100 ps behind `axi_clk` | `make check-scan-shift` |
-| DRC | no marker beyond a stock block's | 0 judged markers at both levels (325 of 1,625 windows at the top); LVS clean (0 shorts, 0 of 75,961 nets open at the top) | both runs |
+| DRC | no marker beyond a stock block's | 0 judged markers at both levels (325 of 1,625 windows at the top, and 0 in each of two draws of 325 more with seeds 2 and 3); LVS clean (0 shorts, 0 of 75,961 nets open at the top) | both runs |
 | Cells, partition | 22,000 (estimate) | 12,977 synthesized at `ALIGN_DEPTH` 12, 16,754 routed | partition's run |
 | Cells, top | 16,000 (estimate) | 18,052 synthesized, 68,583 routed | top's run |
 | Cells, unit | 192,000 (estimate) | 202,615 routed | both runs |
@@ -105,7 +105,7 @@ scan chains and lock-up latches, one `make signoff` run from a clean clone
 on the 1.3 layout with both levels under the release bars (SIGNOFF PASS) and
 the project's own checks on it (scan shift through every chain, four-state
 reset, flat timing, clock spread, utilization and channels, SLVT share, IR
-drop across the hierarchy), `make handoff`
+drop across the hierarchy), two DRC draws with other seeds, `make handoff`
 of the 1.3 views (every read-back check passes but the listed miss below),
 every closed row of doc/design_review.rst, the reviews of the RTL changes of
 releases 1.2 and 1.3 by reviewers who had no part in them, and releases 1.0
